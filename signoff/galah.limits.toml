@@ -17,8 +17,10 @@ role = "fast"
 [limits]
 ir_drop_pct = 1.6   # 2% of 1.2 V at 1.25 times full-load power, since static drop scales with current
 
+# The chip's ports are its bond pads, on TopMetal2, and the command counts
+# ports against top_layer, so signal routing on Metal1 to Metal5 is held by
+# the project's own check of the routed layout instead.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
