@@ -8,6 +8,7 @@ include tools/equivalence.mk
 include tests/floorplan.mk
 include scripts/checks.mk
 include tools/checks_sim.mk
+include tools/handoff.mk
 
 .PHONY: ci bench model-test check-placed check-placed-cases placed-timing early signoff help
 
@@ -20,6 +21,7 @@ help:
 	@echo "make gds         the layout through routing to the final GDS"
 	@echo "make signoff     the final layout, the sign-off command and the project's own checks"
 	@echo "make checks-sim  scan shift, reset from unknown and BIST on the latest netlist"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of the final layout, in build/handoff"
 
 # FUNCTION
 bench:
