@@ -24,7 +24,7 @@ CHECKS_LIBERTY_fast := $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
   $(CHECKS_PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(foreach name,$(CHECKS_SRAM_NAMES),$(CHECKS_SRAM)/lib/$(name)_fast_1p32V_m55C.lib)
 
-.PHONY: checks gating-fraction utilization clock-skew power-ratios ir-maps checks-cases
+.PHONY: checks gating-fraction utilization clock-skew power-ratios power-breakdown ir-maps checks-cases
 
 checks: gating-fraction utilization clock-skew power-ratios ir-maps
 
@@ -113,6 +113,20 @@ power-ratios: $(foreach load,$(POWER_WORKLOADS),$(POWER_DIR)/$(load)/report.json
 	@POWER_REPORTS="$(foreach load,$(POWER_WORKLOADS),$(load) $(POWER_DIR)/$(load)/report.json)" \
 	  tclsh scripts/power_ratios.tcl
 
+# POWER BREAKDOWN
+# Power of each run by unit and kind, with its clock sources and macro
+# enables, read on the netlist of the layout that the runs measured.
+POWER_BREAKDOWN_LIBERTY := $(CHECKS_LIBERTY_typ)
+
+power-breakdown: $(foreach load,$(POWER_WORKLOADS),$(POWER_DIR)/$(load)/report.json)
+	@status=0; for load in $(POWER_WORKLOADS); do \
+	  python3 scripts/power_breakdown.py --workload $$load --netlist $(POWER_RESULTS)/6_final.v \
+	    --instances $(POWER_DIR)/$$load/power/instances.tsv --report $(POWER_DIR)/$$load/report.json \
+	    --activity $(POWER_DIR)/$$load/activity --liberty $(POWER_BREAKDOWN_LIBERTY) \
+	    > $(POWER_DIR)/breakdown_$$load.txt || status=1; \
+	  grep '^\(PASS\|FAIL\)' $(POWER_DIR)/breakdown_$$load.txt || { echo "FAIL power-breakdown $$load: no verdict"; status=1; }; \
+	done; exit $$status
+
 # STATIC DROP MAPS
 IR_DIR := $(CHECKS_DIR)/ir
 IR_SOURCE ?= $(POWER_DIR)/load_full/ir
@@ -148,6 +162,9 @@ checks-cases:
 	        openroad -no_init -threads 1 -exit scripts/extract_parasitics.tcl 2>&1);; \
 	      power) output=$$(POWER_REPORTS="$(foreach load,$(POWER_WORKLOADS),$(load) $(CHECKS_CASES)/power/$$input/$(load).json)" \
 	        tclsh scripts/power_ratios.tcl 2>&1);; \
+	      breakdown) output=$$(python3 scripts/power_breakdown.py --workload case \
+	        --netlist $(CHECKS_CASES)/breakdown/$$input/netlist.v --instances $(CHECKS_CASES)/breakdown/$$input/instances.tsv \
+	        --liberty $(POWER_BREAKDOWN_LIBERTY) 2>&1);; \
 	      ir) output=$$(python3 scripts/ir_maps.py --source $(CHECKS_CASES)/ir/$$input \
 	        --limits signoff/galah.limits.toml --out $(CHECKS_DIR)/cases/ir_$$input 2>&1);; \
 	      *) output="no such check $$check"; false;; \
