@@ -27,8 +27,11 @@ module dpll
 );
 
   localparam int FRACTION = 16;
-  localparam int WIDE = 47;
+  localparam int WIDE = 47;              // sixteen sync periods and a sign
+  localparam int FIRST_REMAINDER = 45;   // at most the 28-bit interval and half a sync period
+  localparam int DIVIDE = 46;            // the first remainder less six sync periods, signed
   localparam int CANDIDATE = 45;         // three sync periods and a sign
+  localparam int LOOP = 45;              // candidate plus residual, within four sync periods
   localparam int LATENCY = 5;
   localparam logic [10:0] GAP_ADVANCE = 11'd1024;
 
@@ -43,7 +46,7 @@ module dpll
   logic [2:0]               prescale_active;
   logic [35:0]              period;
   logic [41:0]              sync_period;          // P x T, kept beside T to avoid shifting in the loop
-  logic signed [WIDE-1:0]   residual_less_period; // residual of the last sync less P x T
+  logic signed [LOOP-1:0]   residual_less_period; // residual of the last sync less P x T
   logic [4:0]               good_count;
   logic [2:0]               bad_count;
   logic                     restart;
@@ -116,7 +119,7 @@ module dpll
   logic             stage1_bit3;
   logic [27:0]      stage1_time;
   logic [41:0]      stage1_period;
-  logic [WIDE-1:0]  stage1_remainder;
+  logic [FIRST_REMAINDER-1:0] stage1_remainder;
 
   always_ff @(posedge entry_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -134,7 +137,7 @@ module dpll
       stage1_bit3 <= !entry_less_eight[WIDE-1];
       stage1_time <= tag_time;
       stage1_period <= sync_period;
-      stage1_remainder <= entry_less_eight[WIDE-1] ? entry_rounded : entry_less_eight;
+      stage1_remainder <= FIRST_REMAINDER'(entry_less_eight[WIDE-1] ? entry_rounded : entry_less_eight);
     end
   end
 
@@ -142,27 +145,29 @@ module dpll
   // Both steps (four and two intervals) are tried in parallel, with six
   // intervals as the third candidate, so the stage holds one carry chain.
   logic             stage1_clk;
-  logic [WIDE-1:0]  stage1_sync_period;
-  logic [WIDE-1:0]  stage1_less_four;
-  logic [WIDE-1:0]  stage1_less_two;
-  logic [WIDE-1:0]  stage1_less_six;
-  logic             stage1_step_four;
-  logic             stage1_step_two;
-  logic [WIDE-1:0]  stage1_next;
+  logic [DIVIDE-1:0]  stage1_dividend;
+  logic [DIVIDE-1:0]  stage1_sync_period;
+  logic [DIVIDE-1:0]  stage1_less_four;
+  logic [DIVIDE-1:0]  stage1_less_two;
+  logic [DIVIDE-1:0]  stage1_less_six;
+  logic               stage1_step_four;
+  logic               stage1_step_two;
+  logic [DIVIDE-1:0]  stage1_next;
 
-  assign stage1_sync_period = {{(WIDE - 42){1'b0}}, stage1_period};
-  assign stage1_less_four = stage1_remainder - (stage1_sync_period << 2);
-  assign stage1_less_two = stage1_remainder - (stage1_sync_period << 1);
-  assign stage1_less_six = stage1_remainder - (stage1_sync_period << 2) - (stage1_sync_period << 1);
-  assign stage1_step_four = !stage1_less_four[WIDE-1];
-  assign stage1_step_two = stage1_step_four ? !stage1_less_six[WIDE-1] : !stage1_less_two[WIDE-1];
+  assign stage1_dividend = {{(DIVIDE - FIRST_REMAINDER){1'b0}}, stage1_remainder};
+  assign stage1_sync_period = {{(DIVIDE - 42){1'b0}}, stage1_period};
+  assign stage1_less_four = stage1_dividend - (stage1_sync_period << 2);
+  assign stage1_less_two = stage1_dividend - (stage1_sync_period << 1);
+  assign stage1_less_six = stage1_dividend - (stage1_sync_period << 2) - (stage1_sync_period << 1);
+  assign stage1_step_four = !stage1_less_four[DIVIDE-1];
+  assign stage1_step_two = stage1_step_four ? !stage1_less_six[DIVIDE-1] : !stage1_less_two[DIVIDE-1];
 
   always_comb begin
     case ({stage1_step_four, stage1_step_two})
       2'b11: stage1_next = stage1_less_six;
       2'b10: stage1_next = stage1_less_four;
       2'b01: stage1_next = stage1_less_two;
-      default: stage1_next = stage1_remainder;
+      default: stage1_next = stage1_dividend;
     endcase
   end
 
@@ -179,7 +184,7 @@ module dpll
   logic [2:0]       stage2_quotient;
   logic [27:0]      stage2_time;
   logic [41:0]      stage2_period;
-  logic [WIDE-1:0]  stage2_remainder;
+  logic [CANDIDATE-1:0] stage2_remainder;   // below two sync periods unless the gap is over range
 
   always_ff @(posedge stage1_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -195,7 +200,7 @@ module dpll
       stage2_quotient <= {stage1_bit3, stage1_step_four, stage1_step_two};
       stage2_time <= stage1_time;
       stage2_period <= stage1_period;
-      stage2_remainder <= stage1_next;
+      stage2_remainder <= CANDIDATE'(stage1_next);
     end
   end
 
@@ -204,22 +209,22 @@ module dpll
   // the two range tests are prepared here, so the loop only adds its state.
   // Each is formed from the remainder both with and without the last divider
   // step, and the step only selects, to keep one carry chain in this stage.
-  logic             stage2_clk;
-  logic [WIDE-1:0]  stage2_sync_period;
-  logic [WIDE-1:0]  stage2_less_one;
-  logic [WIDE-1:0]  stage2_half_period;
-  logic             stage2_step;
-  logic [WIDE-1:0]  stage2_plus_one;
-  logic [WIDE-1:0]  stage2_plus_half;
-  logic [WIDE-1:0]  stage2_less_half;
-  logic [WIDE-1:0]  stage2_plus_one_half;
-  logic [WIDE-1:0]  stage2_less_one_half;
-  logic [WIDE-1:0]  stage2_less_one_plus_half;
+  logic                  stage2_clk;
+  logic [CANDIDATE-1:0]  stage2_sync_period;
+  logic [CANDIDATE-1:0]  stage2_less_one;
+  logic [CANDIDATE-1:0]  stage2_half_period;
+  logic                  stage2_step;
+  logic [CANDIDATE-1:0]  stage2_plus_one;
+  logic [CANDIDATE-1:0]  stage2_plus_half;
+  logic [CANDIDATE-1:0]  stage2_less_half;
+  logic [CANDIDATE-1:0]  stage2_plus_one_half;
+  logic [CANDIDATE-1:0]  stage2_less_one_half;
+  logic [CANDIDATE-1:0]  stage2_less_one_plus_half;
 
-  assign stage2_sync_period = {{(WIDE - 42){1'b0}}, stage2_period};
+  assign stage2_sync_period = {{(CANDIDATE - 42){1'b0}}, stage2_period};
   assign stage2_half_period = stage2_sync_period >> 1;
   assign stage2_less_one = stage2_remainder - stage2_sync_period;
-  assign stage2_step = !stage2_less_one[WIDE-1];
+  assign stage2_step = !stage2_less_one[CANDIDATE-1];
   assign stage2_plus_one = stage2_remainder + stage2_sync_period;
   assign stage2_plus_half = stage2_remainder + stage2_half_period;
   assign stage2_less_half = stage2_remainder - stage2_half_period;
@@ -261,11 +266,11 @@ module dpll
       stage3_over <= stage2_over;
       stage3_quotient <= {stage2_quotient, stage2_step};
       stage3_time <= stage2_time;
-      stage3_low_test <= CANDIDATE'(stage2_step ? stage2_remainder : stage2_plus_one);
-      stage3_high_test <= CANDIDATE'(stage2_step ? stage2_less_one : stage2_remainder);
-      stage3_early <= CANDIDATE'(stage2_step ? stage2_plus_half : stage2_plus_one_half);
-      stage3_middle <= CANDIDATE'(stage2_step ? stage2_less_one_plus_half : stage2_plus_half);
-      stage3_late <= CANDIDATE'(stage2_step ? stage2_less_one_half : stage2_less_half);
+      stage3_low_test <= stage2_step ? stage2_remainder : stage2_plus_one;
+      stage3_high_test <= stage2_step ? stage2_less_one : stage2_remainder;
+      stage3_early <= stage2_step ? stage2_plus_half : stage2_plus_one_half;
+      stage3_middle <= stage2_step ? stage2_less_one_plus_half : stage2_plus_half;
+      stage3_late <= stage2_step ? stage2_less_one_half : stage2_less_half;
     end
   end
 
@@ -275,45 +280,45 @@ module dpll
   // sync right behind another one sees its correction.
   logic [27:0]             update_time;          // raw time of the last sync through the loop
   logic [27:0]             stage3_interval;
-  logic signed [WIDE-1:0]  sum_low;
-  logic signed [WIDE-1:0]  sum_high;
-  logic signed [WIDE-1:0]  error_early;
-  logic signed [WIDE-1:0]  error_middle;
-  logic signed [WIDE-1:0]  error_late;
+  logic signed [LOOP-1:0]  sum_low;
+  logic signed [LOOP-1:0]  sum_high;
+  logic signed [LOOP-1:0]  error_early;
+  logic signed [LOOP-1:0]  error_middle;
+  logic signed [LOOP-1:0]  error_late;
   logic                    take_early;
   logic                    take_late;
-  logic signed [WIDE-1:0]  error;
+  logic signed [LOOP-1:0]  error;
   logic signed [5:0]       intervals;
-  logic signed [WIDE-1:0]  phase_step;
-  logic signed [WIDE-1:0]  period_scaled;
+  logic signed [LOOP-1:0]  phase_step;
+  logic signed [LOOP-1:0]  period_scaled;
   logic [35:0]             period_step;
-  logic signed [WIDE-1:0]  period_step_scaled;
-  logic [WIDE-1:0]         low_bits_mask;
-  logic [WIDE-1:0]         current_sync_period;
-  logic signed [WIDE-1:0]  tracked_residual_less_period;
+  logic signed [LOOP-1:0]  period_step_scaled;
+  logic [LOOP-1:0]         low_bits_mask;
+  logic [LOOP-1:0]         current_sync_period;
+  logic signed [LOOP-1:0]  tracked_residual_less_period;
   logic [35:0]             tracked_period;
   logic [43:0]             residual;
   logic [41:0]             measured_sync_period;
   logic [35:0]             measured_period;
   logic [41:0]             tracked_sync_period;
 
-  assign sum_low = WIDE'(stage3_low_test) + residual_less_period;
-  assign sum_high = WIDE'(stage3_high_test) + residual_less_period;
-  assign error_early = WIDE'(stage3_early) + residual_less_period;
-  assign error_middle = WIDE'(stage3_middle) + residual_less_period;
-  assign error_late = WIDE'(stage3_late) + residual_less_period;
+  assign sum_low = LOOP'(stage3_low_test) + residual_less_period;
+  assign sum_high = LOOP'(stage3_high_test) + residual_less_period;
+  assign error_early = LOOP'(stage3_early) + residual_less_period;
+  assign error_middle = LOOP'(stage3_middle) + residual_less_period;
+  assign error_late = LOOP'(stage3_late) + residual_less_period;
   assign stage3_interval = stage3_time - update_time;
-  assign take_early = sum_low[WIDE-1];
-  assign take_late = !sum_high[WIDE-1];
+  assign take_early = sum_low[LOOP-1];
+  assign take_late = !sum_high[LOOP-1];
   assign error = take_early ? error_early : (take_late ? error_late : error_middle);
   assign intervals = $signed({2'b00, stage3_quotient}) - $signed({5'b0, take_early}) + $signed({5'b0, take_late});
 
   assign phase_step = error >>> phase_gain;
   assign period_scaled = error >>> period_gain;
   assign period_step = 36'(period_scaled >>> prescale_active);
-  assign low_bits_mask = ~((47'd1 << prescale_active) - 47'd1);
+  assign low_bits_mask = ~((LOOP'(1) << prescale_active) - LOOP'(1));
   assign period_step_scaled = period_scaled & $signed(low_bits_mask);
-  assign current_sync_period = {{(WIDE - 42){1'b0}}, sync_period};
+  assign current_sync_period = {{(LOOP - 42){1'b0}}, sync_period};
   assign residual = 44'(error - phase_step);
   assign tracked_period = period + period_step;
   assign tracked_sync_period = sync_period + period_step_scaled[41:0];
@@ -322,13 +327,13 @@ module dpll
   assign tracked_residual_less_period = error - phase_step - $signed(current_sync_period) - period_step_scaled;
 
   // LOCK DETECTION
-  logic signed [WIDE-1:0] lock_limit;
-  logic signed [WIDE-1:0] unlock_limit;
+  logic signed [LOOP-1:0] lock_limit;
+  logic signed [LOOP-1:0] unlock_limit;
   logic                   error_small;
   logic                   error_large;
 
-  assign lock_limit = $signed({15'b0, lock_threshold, 16'b0});
-  assign unlock_limit = $signed({15'b0, unlock_threshold, 16'b0});
+  assign lock_limit = $signed({{(LOOP - 32){1'b0}}, lock_threshold, 16'b0});
+  assign unlock_limit = $signed({{(LOOP - 32){1'b0}}, unlock_threshold, 16'b0});
   assign error_small = error < lock_limit && error > -lock_limit;
   assign error_large = error > unlock_limit || error < -unlock_limit;
 
@@ -439,7 +444,7 @@ module dpll
     end else if (period_set) begin
       period <= measured_period;
       sync_period <= measured_sync_period;
-      residual_less_period <= -$signed({{(WIDE - 42){1'b0}}, measured_sync_period});
+      residual_less_period <= -$signed({{(LOOP - 42){1'b0}}, measured_sync_period});
       update_time <= stage3_time;
       update_residual <= '0;
       update_error <= '0;

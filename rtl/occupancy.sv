@@ -106,24 +106,32 @@ module occupancy
   logic        emit;
   logic        word_open;
   logic        close_empty;
-  logic [31:0] later_empty;
-  logic [31:0] empty_after_word;
+  logic        far_empty;
+  logic [7:0]  near_empty;
+  logic [7:0]  empty_sum;
+  logic [6:0]  empty_after_word;
 
   assign word_open = open_word != 8'b0;
   assign completes = later_pulse || (close && pulse_open);
   assign emit = completes && word_open;
   assign close_empty = pulse_open && !word_open;
-  assign later_empty = placed_pulse - open_pulse + (word_open ? 32'hFFFF_FFFF : {25'b0, empty_run});
+
+  // The empty run is kept only up to the 64 pulses of a history break, so a
+  // later pulse 128 or more ahead fills it and a nearer one is summed on 8 bits.
+  assign far_empty = pulse_difference[30:7] != '0;
+  assign near_empty = {1'b0, pulse_difference[6:0]} + (word_open ? 8'hFF : {1'b0, empty_run});
 
   always_comb begin
     if (close) begin
-      empty_after_word = emit ? 32'd0 : {25'b0, empty_run} + {31'b0, close_empty};
+      empty_sum = emit ? 8'd0 : {1'b0, empty_run} + {7'b0, close_empty};
     end else if (later_pulse) begin
-      empty_after_word = later_empty;
+      empty_sum = far_empty ? 8'(BREAK_RUN) : near_empty;
     end else begin
-      empty_after_word = {25'b0, empty_run};
+      empty_sum = {1'b0, empty_run};
     end
   end
+
+  assign empty_after_word = empty_sum > 8'(BREAK_RUN) ? BREAK_RUN[6:0] : empty_sum[6:0];
 
   // CONTROL
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -164,12 +172,12 @@ module occupancy
     end else if (close) begin
       pulse_open <= 1'b0;
       open_word <= '0;
-      empty_run <= empty_after_word > 32'(BREAK_RUN) ? BREAK_RUN[6:0] : empty_after_word[6:0];
+      empty_run <= empty_after_word;
     end else if (first_tag || later_pulse) begin
       pulse_open <= 1'b1;
       open_pulse <= placed_pulse;
       open_word <= hit_bit;
-      empty_run <= empty_after_word > 32'(BREAK_RUN) ? BREAK_RUN[6:0] : empty_after_word[6:0];
+      empty_run <= empty_after_word;
     end else if (same_pulse) begin
       open_word <= open_word | hit_bit;
     end
@@ -281,7 +289,7 @@ module occupancy
       if (emit) begin
         history_break <= empty_run == BREAK_RUN[6:0];
       end else begin
-        history_break <= empty_after_word >= 32'(BREAK_RUN);
+        history_break <= empty_after_word == BREAK_RUN[6:0];
       end
       front_drained <= !start_early && !start && !acquiring && pending == 32'd0 && !word_valid && !empty_valid;
     end
