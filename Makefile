@@ -21,6 +21,7 @@ help:
 	@echo "make gds         the layout through routing to the final GDS"
 	@echo "make signoff     the final layout, the sign-off command and the project's own checks"
 	@echo "make checks-sim  scan shift, reset from unknown and BIST on the latest netlist"
+	@echo "make check-routed-layers  signal and clock wiring of the final layout held to Metal1 to Metal5"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of the final layout, in build/handoff"
 
 # FUNCTION

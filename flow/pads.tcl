@@ -88,6 +88,9 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
   place_io_fill -row $row {*}$::env(IO_FILLER_CELLS)
 }
 connect_by_abutment
+
+# place_bondpad gives each port its one pin, on the bond pad, where the board
+# is bonded. No terminal goes on the pad cell's own pin as well, since the
+# router's checker refuses a port with two pins.
 place_bondpad -bond $::env(IO_BONDPAD_NAME) u_pad_* -offset [list 5.0 -$::env(IO_BONDPAD_SIZE)]
-place_io_terminals u_pad_*/pad
 remove_io_rows

@@ -1,4 +1,6 @@
 set checks {utilization corner pads macros chains layers}
+# Checks of a routed layout run only when named in ONLY_CHECKS.
+set routed_checks {routing_layers}
 
 set def_file $::env(FLOORPLAN_DEF)
 set settings_file [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "flow/config.mk"}]
@@ -498,13 +500,172 @@ proc check_layers {} {
   }
 }
 
+# ROUTED LAYERS
+# Every wire and via of a signal or clock net in the routed layout, regular
+# and special wiring alike, lies on Metal1 to Metal5 or the vias between
+# them. Supply nets may use TopMetal1 and TopMetal2. The ports' pins are the
+# bond pads on TopMetal2 and cell pins belong to their cells, so neither
+# counts as wiring.
+set top_signal_layer Metal5
+
+proc via_layer {via} {
+  foreach via_box [$via getBoxes] {
+    set layer [$via_box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "CUT"} {
+      return $layer
+    }
+  }
+  return [$via getTopLayer]
+}
+
+# Counts one wire or via of a net, and notes it when its layer lies above the
+# top signal layer in the layer stack.
+proc count_shape {net kind layer length x y} {
+  upvar 1 counts counts lengths lengths above above top_number top_number
+  set name [$layer getName]
+  dict incr counts "$kind $name"
+  if {$kind eq "wire"} {
+    dict incr lengths $name $length
+  }
+  if {[$layer getNumber] > $top_number} {
+    dict lappend above [$net getName] [format "%s on %s at %.3f %.3f um" $kind $name \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+}
+
+proc check_routing_layers {} {
+  global block top_signal_layer
+  set tech [$block getTech]
+  set top_number [[$tech findLayer $top_signal_layer] getNumber]
+  set counts [dict create]
+  set lengths [dict create]
+  set above [dict create]
+  set vias [dict create]
+  set routed 0
+  set supplies {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      lappend supplies [$net getName]
+      continue
+    }
+    set shapes 0
+
+    # Regular wiring: segments between the points of each path, patches and vias
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set decoder [odb::dbWireDecoder]
+      $decoder begin $wire
+      set last {0 0}
+      set started 0
+      while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+          lassign $last ax ay
+          lassign [$decoder getPoint] bx by
+          if {$started && ($ax != $bx || $ay != $by)} {
+            count_shape $net wire [$decoder getLayer] [expr {abs($bx - $ax) + abs($by - $ay)}] $bx $by
+            incr shapes
+          }
+          set last [list $bx $by]
+          set started 1
+        } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+          set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+          if {![dict exists $vias [$via getName]]} {
+            dict set vias [$via getName] [via_layer $via]
+          }
+          count_shape $net via [dict get $vias [$via getName]] 0 {*}$last
+          incr shapes
+        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+          count_shape $net wire [$decoder getLayer] 0 {*}$last
+          incr shapes
+        } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+          set started 0
+        }
+      }
+    }
+
+    # Special wiring, which a signal net may carry as well
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          if {![dict exists $vias [$via getName]]} {
+            dict set vias [$via getName] [via_layer $via]
+          }
+          count_shape $net via [dict get $vias [$via getName]] 0 [$sbox xMin] [$sbox yMin]
+        } else {
+          set length [expr {max([$sbox getDX], [$sbox getDY])}]
+          count_shape $net wire [$sbox getTechLayer] $length [$sbox xMin] [$sbox yMin]
+        }
+        incr shapes
+      }
+    }
+    if {$shapes} {
+      incr routed
+    }
+  }
+
+  # Pins of the signal ports, listed but not judged
+  set pins [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach pin_box [$bpin getBoxes] {
+        dict incr pins [[$pin_box getTechLayer] getName]
+      }
+    }
+  }
+
+  # Counts by layer, from the bottom of the stack up
+  set wires 0
+  set cuts 0
+  set high {}
+  foreach layer [$tech getLayers] {
+    set name [$layer getName]
+    foreach kind {wire via} {
+      if {![dict exists $counts "$kind $name"]} continue
+      set count [dict get $counts "$kind $name"]
+      if {$kind eq "wire"} {
+        puts [format "  %-10s %8d wires %12.1f um" $name $count [ord::dbu_to_microns [dict get $lengths $name]]]
+        incr wires $count
+      } else {
+        puts [format "  %-10s %8d vias" $name $count]
+        incr cuts $count
+      }
+      if {[$layer getNumber] > $top_number} {
+        lappend high "$name $count"
+      }
+    }
+  }
+  dict for {name count} $pins {
+    puts [format "  %-10s %8d port pins, not counted as wiring" $name $count]
+  }
+  if {[llength $supplies]} {
+    puts "  supply nets, not counted: [join [lsort $supplies] {, }]"
+  }
+
+  if {$routed == 0} {
+    verdict FAIL routing_layers "no signal or clock net has a wire or via, so the layout is not routed"
+  } elseif {[dict size $above]} {
+    set first {}
+    foreach net [lrange [dict keys $above] 0 4] {
+      lappend first "$net [lindex [dict get $above $net] 0]"
+    }
+    verdict FAIL routing_layers "[dict size $above] of $routed routed signal and clock nets reach above $top_signal_layer ([join $high {, }]): [join $first {; }]"
+  } else {
+    verdict PASS routing_layers "$routed signal and clock nets with $wires wires and $cuts vias on Metal1 to $top_signal_layer, none above"
+  }
+}
+
 # RUN
 foreach name [concat $only $skipped] {
-  if {$name ni $checks} {
+  if {$name ni [concat $checks $routed_checks]} {
     verdict FAIL $name "no such check"
   }
 }
-foreach check $checks {
+foreach check [concat $checks $routed_checks] {
   if {$check ni $only} continue
   if {$check in $skipped} {
     verdict SKIP $check "listed in SKIP_CHECKS"

@@ -26,7 +26,7 @@ CHECKS_LIBERTY_fast := $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 .PHONY: checks gating-fraction utilization clock-skew power-ratios power-breakdown ir-maps checks-cases
 
-checks: gating-fraction utilization clock-skew power-ratios ir-maps
+checks: gating-fraction utilization clock-skew power-ratios ir-maps check-routed-layers
 
 # CLOCK GATING
 gating-fraction:

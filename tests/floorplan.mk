@@ -2,12 +2,20 @@ FLOORPLAN_DEF ?= build/flow/results/ihp-sg13g2/galah/base/3_place.def
 FLOORPLAN_SETTINGS ?= flow/config.mk
 FLOORPLAN_CHECK = openroad -no_init -threads 1 -exit scripts/check_floorplan.tcl
 FLOORPLAN_CASES = tests/cases/floorplan
+ROUTED_DEF ?= $(FLOW_RESULTS)/6_final.def
 
-.PHONY: check-floorplan check-floorplan-cases
+.PHONY: check-floorplan check-floorplan-cases check-routed-layers
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan:
 	FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOW_SETTINGS=$(FLOORPLAN_SETTINGS) $(FLOORPLAN_CHECK)
+
+# ROUTED LAYOUT
+# Signal and clock wiring of the final layout, which the placed design does
+# not have yet.
+check-routed-layers:
+	@ONLY_CHECKS=routing_layers FLOORPLAN_DEF=$(ROUTED_DEF) $(FLOORPLAN_CHECK) 2>&1 | \
+	  grep '^  \|^\(PASS\|FAIL\|Floorplan\)\|rror'; exit $${PIPESTATUS[0]}
 
 # BAD INPUTS
 # Every case must give its one check the listed outcome, and the verdict line
