@@ -4,6 +4,7 @@
     "rtl/galah_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/output_hold.sv",
     "rtl/sync_bits.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_2p.sv",

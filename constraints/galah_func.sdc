@@ -73,14 +73,14 @@ set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# STATUS AND SCAN OUTPUTS
+# STATUS OUTPUTS
 # The host samples lock and irq asynchronously, so no edge of its own exists to
 # time them against. They are held to settle at the pins within one core
 # cycle of their registers' edge, which keeps every level change whole before
-# the next one. scan_out follows the last flop of its chain and is read only in
-# test mode, and gets the same bound.
-set_output_delay -clock core_clk -max 0.0 [get_ports {lock irq scan_out*}]
-set_output_delay -clock core_clk -min 0.0 [get_ports {lock irq scan_out*}]
+# the next one. The scan outputs are held low outside test mode and are timed
+# in shift mode only, against the tester's strobe.
+set_output_delay -clock core_clk -max 0.0 [get_ports {lock irq}]
+set_output_delay -clock core_clk -min 0.0 [get_ports {lock irq}]
 
 # TAG TO CORE CROSSINGS
 # The FIFO write pointer and the overflow count cross in Gray code into

@@ -234,8 +234,91 @@ Second review
      - high
      - A frame-armed flag is set by the fall of ``spi_cs_n`` while ``rst_n`` is
        high and cleared by ``rst_n``. The frame logic is held in reset while it
-       is clear. The rest of a cut frame is then ignored and MISO stays high
-       impedance, while a frame whose select falls at least 5 ns after
+       is clear. The rest of a cut frame is then ignored and MISO stays low,
+       while a frame whose select falls at least 5 ns after
        ``rst_n`` rises is taken.
      - ``resets``, written: ``rst_n`` at its shortest in mid-traffic with a
        frame in flight, and inside a core reset, then a frame at once.
+
+Review of the clock gating
+--------------------------
+
+The unit gates were moved from "open while an acquisition is armed" to "open
+only for work in flight", with separate gates for the loop, resampler,
+occupancy builder, history and each scanner (specification, section "Clock
+gating"). One reviewer who had only the requirements and the changed
+specification worked cases through it. The idle estimate in GR-3 is the
+reviewer's arithmetic, and the power runs of the routed layout replace it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - GR-1
+     - The laser stops, the no-tag timeout expires, and every term of the
+       occupancy enable is false. A STOP written later is never seen by the
+       stopped builder, DRAINED never sets and the acquisition is lost. START
+       and a PRESCALE write meet the same closed gates.
+     - high
+     - The start and stop pulses and their alignment registers are terms of
+       the occupancy enable, and a prescale or gain that differs from the
+       loop's value is a term of the loop enable.
+     - ``drain``: STOP with the laser off for longer than the timeout, then
+       DRAINED within the bound.
+   * - GR-2
+     - A split counter whose upper bits take only a carry keeps them through
+       a clear, so a short acquisition after a long one reads the old upper
+       bits. The no-tag timeout's upper bits would never restart.
+     - medium
+     - The upper bits' gate also opens on a clear and on a restart, and the
+       counters' unit gate opens on START.
+     - ``drain``: ACQ_CYCLES of a second, shorter acquisition.
+   * - GR-3
+     - In idle at P = 4 the resampler, the loop and the occupancy builder
+       each handle a sync about every six cycles, so their gates are open most
+       of the time, and the reviewer estimated idle at about 19% of full
+       load.
+     - high
+     - No change to the plan. Idle is measured on the routed layout, by unit
+       and kind of cell, and the ratio stands in the README with its run.
+     - ``make power-ratios`` and ``make power-breakdown`` on the routed
+       layout.
+   * - GR-4
+     - The idle list contradicted the counters and occupancy rows, and left
+       out the resampler.
+     - low
+     - The specification gives one idle list with what runs at P = 4.
+     - Text.
+   * - GR-5
+     - A memory tail of seven cycles after every access would clock the
+       pattern macro in every idle cycle, and the shared port A and read-data
+       gate clocks the macro once after each read.
+     - low
+     - The tail follows only clears and BIST runs. The clock edge after a read
+       is kept and specified, since it captures the read data.
+     - ``load_idle`` power run: pattern macro enables against bin-0 updates.
+   * - GR-6
+     - BIST_EN must change with both port clocks running and enables low.
+     - medium
+     - No change: the collar already holds the port clocks on around each
+       BIST_EN change (DR-6), and BIST's unit gates open from BIST start.
+     - ``bist`` with the assertion of DR-6.
+   * - GR-7
+     - The receiver stops during BIST, so tags overflow and the loop unlocks.
+     - low
+     - No change: *Galah-COR ports and registers* specifies this, and the
+       host waits for LOCK after a run.
+     - ``bist``: OVERFLOW_TAGS after a run.
+   * - GR-8
+     - A stage gated by its own valid bit would never load, and a bank whose
+       enable left out the two-write window would never drain.
+     - low
+     - Each group's gate takes the valid bit of the stage that loads it, and
+       the bank's enable includes the window.
+     - Every bench run (first tag after reset with the gates closed),
+       ``drain``.

@@ -33,12 +33,9 @@ places the pads. The edges carry:
 That is 51 signal pads, 10 core supply pads and 11 I/O supply pads (six IOVDD,
 five IOVSS).
 
-Two changes to the pads are under way and the tables will follow them:
-
-- ``spi_miso`` uses a tri-state pad that is driven only during an armed frame,
-  and may become a push-pull output.
-- ``scan_out[3:0]`` follow the last flop of each chain in every mode, and will
-  be held constant outside test mode.
+``spi_miso`` is a push-pull output (``sg13g2_IOPadOut16mA``, characterized to
+15 pF), low whenever the chip is not selected, and ``scan_out[3:0]`` are held
+low outside test mode.
 
 North edge, from west to east
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -91,7 +88,7 @@ Order  Pad           Instance            Pad cell                    Direction  
 9      ``core_clk``  ``u_pad_core_clk``  ``sg13g2_IOPadIn``          in              2865, 1300
 10     VDD           ``u_pad_vdd_3``     ``sg13g2_IOPadVdd``         core supply     2865, 1416
 11     IOVSS         ``u_pad_iovss_4``   ``sg13g2_IOPadIOVss``       I/O supply      2865, 1531
-12     ``spi_miso``  ``u_pad_spi_miso``  ``sg13g2_IOPadTriOut16mA``  out, tri-state  2865, 1646
+12     ``spi_miso``  ``u_pad_spi_miso``  ``sg13g2_IOPadOut16mA``     out, push-pull  2865, 1646
 13     ``spi_mosi``  ``u_pad_spi_mosi``  ``sg13g2_IOPadIn``          in              2865, 1762
 14     ``spi_cs_n``  ``u_pad_spi_cs_n``  ``sg13g2_IOPadIn``          in              2865, 1877
 15     ``spi_sck``   ``u_pad_spi_sck``   ``sg13g2_IOPadIn``          in              2865, 1992

@@ -56,9 +56,9 @@ Ports and pads
      - SPI data in
    * - ``spi_miso``
      - out
-     - ``sg13g2_IOPadTriOut16mA``
+     - ``sg13g2_IOPadOut16mA``
      - east
-     - SPI data out, driven only during an armed frame
+     - SPI data out, push-pull, low outside an armed frame
    * - ``lock``
      - out
      - ``sg13g2_IOPadOut16mA``
@@ -89,12 +89,15 @@ Ports and pads
      - out
      - ``sg13g2_IOPadOut16mA``
      - south
-     - scan chain outputs
+     - scan chain outputs in test mode, low otherwise
 
-In functional use ``test_mode`` and ``scan_en`` are held at 0. The pad
-placement per edge and the supply pads are given in *Galah-COR specification*,
-section "Pads". ``lock`` and ``irq`` are register outputs that the host samples
-asynchronously. Each reaches its pad within 8 ns of the ``core_clk`` edge that
+In functional use ``test_mode`` and ``scan_en`` are held at 0. ``scan_out[3:0]``
+carry the outputs of the four scan chains in test mode and are held low
+whenever ``test_mode`` is low, in functional use and during BIST. They settle
+low within one ``core_clk`` cycle after ``test_mode`` falls. ``spi_miso`` is
+held low in test mode. The pad placement per edge and the supply pads are given
+in *Galah-COR specification*, section "Pads". ``lock`` and ``irq`` are register
+outputs that the host samples asynchronously. Each reaches its pad within 8 ns of the ``core_clk`` edge that
 changes it, so a level settles before it can change again. ``lock`` follows the
 loop's lock state two core cycles late.
 
@@ -118,7 +121,14 @@ non-decreasing time order.
    * - 9 to 14
      - invalid: counted in INVALID_TAGS and dropped
    * - 15
-     - no tag in this beat
+     - no tag in this beat, time field ignored
+
+On every beat of ``tag_clk`` the converter drives one word. On a beat without a
+tag it drives channel 15 and holds the 28 time lines at the time of its last
+tag. A tag followed by an empty beat therefore changes only the four channel
+lines, and nothing changes between empty beats. After the converter's reset,
+before its first tag, the time lines are zero. The chip ignores the time field
+of a channel-15 beat.
 
 Data must be valid from 4.5 ns to 11.0 ns after a rising edge of ``tag_clk``
 at the pads (input delay 1.0 ns minimum and 4.5 ns maximum against the
@@ -151,11 +161,16 @@ stretched at any point of a frame.
   from ``spi_cs_n`` to ``spi_miso`` valid. The 22 ns lead that the input budget
   alone implies would leave 6 ns, of which the two pads take 5.4 ns at the slow
   corner, and the first placement misses it by 0.6 ns (run first_placement).
-- ``spi_miso`` is driven only while ``spi_cs_n`` is low in an armed frame, and
-  is high impedance otherwise. A frame is armed when ``spi_cs_n`` falls while
-  ``rst_n`` is high, and stays armed until ``rst_n`` falls. A frame that is not
-  armed is ignored to its end, and the next fall of ``spi_cs_n`` with ``rst_n``
-  high starts an armed frame.
+- ``spi_miso`` is a push-pull output and is never released. It carries the
+  frame's data while ``spi_cs_n`` is low in an armed frame, and is driven low
+  while ``spi_cs_n`` is high, while ``rst_n`` is low, and in test mode. A frame
+  is armed when ``spi_cs_n`` falls while ``rst_n`` is high, and stays armed
+  until ``rst_n`` falls. A frame that is not armed is ignored to its end, and
+  the next fall of ``spi_cs_n`` with ``rst_n`` high starts an armed frame.
+
+Because MISO is always driven, MISO outputs must never be wired together. A
+board with several slaves gives each slave's MISO its own host input, or an
+external buffer that the slave's select enables.
 
 Frames
 ~~~~~~
@@ -752,7 +767,8 @@ flop without one is qualified by a valid bit that has one.
      - core domain, counters (OVERFLOW_TAGS included), loop state
      - exactly 256 core cycles (2.23 us)
    * - ``spi_cs_n`` high
-     - SPI frame: state, shift registers, status synchronizers, MISO enable
+     - SPI frame: state, shift registers, status synchronizers, and MISO goes
+       low
      - request toggle and held command, address and data
      - at least 10 ns
 
@@ -766,7 +782,7 @@ What the other domains see:
   loss of the grid and unlocks (LOCK_LOST). SPI is unaffected.
 - ``spi_cs_n`` high. The core is unaffected, and an access that the core has
   already been given completes.
-- ``rst_n``. Every domain is reset, and ``spi_miso`` is released.
+- ``rst_n``. Every domain is reset, and ``spi_miso`` is driven low.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -796,8 +812,9 @@ are longer than needed so that a host can see CORE_READY low in the status byte
 of its next frame.
 
 ``spi_cs_n`` high. The frame flops need the same 1.2 ns as ``rst_n``, and
-MISO takes up to about 3 ns to release at the slow corner. We specify 10 ns
-between frames.
+MISO goes low through its output pad, about 4.6 ns into 10 pF at the slow
+corner (est., the pad delay of the MISO budget in *Galah-COR specification*,
+section "Ports"). We specify 10 ns between frames.
 
 First access after each reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -838,8 +855,8 @@ First access after each reset
        still carried out.
 
 No port takes a transfer while the logic behind it is in reset. The tag port
-loses beats, the SPI slave answers for a core in reset, and MISO is high
-impedance while the frame is in reset.
+loses beats, the SPI slave answers for a core in reset, and MISO is low while
+the frame is in reset.
 
 A reset that meets an acquisition, a clear or a BIST run can leave the word
 being written undefined, because the macros see their enables fall at an

@@ -440,7 +440,7 @@ asynchronously and released on the second rising edge of the domain's clock.
      - request toggle, held fields, acknowledge synchronizer
    * - SPI frame
      - ``rst_n``, ``spi_cs_n`` high, frame not armed
-     - frame state, shift registers, status synchronizers, MISO enable
+     - frame state, shift registers, status synchronizers, MISO held low
 
 What each reset does alone, its minimum length and the first access after it
 are given in *Galah-COR ports and registers*, section "Resets".
@@ -466,6 +466,92 @@ In test mode the clock muxes put ``core_clk`` (as scan_clk) on all three
 domains, ``rst_n`` drives the internal resets directly, the clock gates open on
 ``scan_en``, and the port clocks of the macros stay stopped. The collars'
 BIST_EN registers stay timed in all three modes.
+
+Clock gating
+~~~~~~~~~~~~
+
+The gating is hierarchical. Unit gates sit beside the ``core_clk`` root, and
+register-group gates inside each unit follow the valid bit or enable of the
+stage that loads their group. A unit gate opens only for work in flight or a
+command: a tag, a word, a job, an update, a pending bin-0 run, a start, stop or
+setting change, a host access, a clear or a BIST run. No gate is held open
+because an acquisition is armed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - unit gate
+     - clocks
+     - open in a cycle when
+   * - receiver
+     - FIFO read side, tag output register
+     - always outside a BIST run, so the read side sees every synchronized
+       write pointer (during the run the front end stops, as
+       *Galah-COR ports and registers* gives under "BIST")
+   * - loop
+     - DPLL
+     - the tag output register holds a sync tag, a correction is in flight,
+       or the prescale or a loop gain differs from the value the loop holds
+   * - resampler
+     - alignment, grid difference and divider stages
+     - the tag output register holds a tag, or any stage holds one
+   * - occupancy
+     - occupancy builder and its counters
+     - a placed tag arrives, a start or stop arrives or is in flight, an open
+       word, empty run or drain step is pending, or the no-tag timeout counts
+   * - pattern
+     - pattern bank and its collar
+     - a word or bin-0 step is at its input or in its pipeline, or a host
+       read, clear or BIST run needs it
+   * - history
+     - g2 history
+     - a word is at its input or output, or an empty run breaks valid entries
+   * - scanner n
+     - g2 scanner n
+     - the history offers a job to bank n, a job or link update is in
+       flight, or the counters are cleared
+   * - bank n
+     - count bank n and its collar
+     - an update is on its link, in stages A, D or I or in the two-write
+       window, or a host read, clear or BIST run needs it
+   * - counters
+     - acquisition length
+     - an acquisition runs or starts
+   * - BIST
+     - sequencer
+     - from BIST start to the end of the run
+
+Each unit gate's enable is the OR of registered valid bits and command pulses
+at the unit's input and inside it, so the enable is known a cycle ahead of the
+edge that needs it. The enables of host reads, clears and BIST runs come from
+the registers, with the memories' unit gates open for seven cycles after the
+last clear or BIST access. A gate that is closed leaves its unit's state
+unchanged, and every unit reports idle from registers alone, so the drain and
+the ``drained`` flag see the same state whether its clock runs or not.
+
+Inside a unit, every register group with an enable gets its own gate: the
+stages of the alignment and divider pipelines by the valid bit of the stage
+before, the job, mask, lag, link and counter groups of each scanner, and the
+stages of each count bank. A counter that steps every cycle is split, so that
+only its low four bits are clocked each cycle and the upper bits only on a
+carry, a clear or a load. That holds for the acquisition length and the
+no-tag timeout.
+
+In idle at 76 MHz and P = 4 a sync arrives about every six core cycles. The
+tag capture register runs on every beat and the FIFO is written once a sync.
+The read side runs every cycle. The loop and the resampler stages run for the
+cycles that a sync spends in them, and the occupancy builder runs once a sync
+and for the timeout's low bits. The pattern bank takes one bin-0 update a sync
+interval, and the history, the scanners and the g2 banks stay stopped.
+
+Each macro is enabled only in cycles with an access, as given in section
+"Count banks". Its clock pin also sees the edge of the cycle after a read,
+which captures the read data in the same gate's register.
+
+On the converter side, the tag port holds its time lines between tags (see
+*Galah-COR ports and registers*, section "Tag port"), so an empty beat toggles
+only the capture register's clock pins.
 
 Floorplan
 ---------
@@ -621,6 +707,12 @@ fed from the north pads in the west half, through the mesh and the ring.
 Signals route on Metal2 to Metal5, within the Metal1 to Metal5 limit, and
 Metal1 serves the cells.
 
+Each chip port has one pin, its bond pad on TopMetal2, which meets the I/O
+cell's pad pin edge to edge. ``make check-routed-layers`` holds the final
+layout to the layer limit: it counts every signal and clock wire and via by
+layer and fails on any above Metal5. Supply straps and the port pins on
+TopMetal2 are not signal wiring.
+
 Budgets
 -------
 
@@ -740,7 +832,7 @@ Ports
    * - MISO
      - launched on a rising edge, sampled one clock later with 16 ns output
        delay, which leaves 24 ns from the clock pad: pad 0.37 ns, tree about
-       0.3 ns, clock to output 0.5 ns, wire 0.2 ns, tri-state pad into 10 pF
+       0.3 ns, clock to output 0.5 ns, wire 0.2 ns, push-pull pad into 10 pF
        4.4 to 4.6 ns, derated
      - about 17 ns (est.)
 
@@ -932,8 +1024,10 @@ Test
 
 Scan shift runs at 25 MHz on ``scan_clk`` through four balanced chains from
 ``scan_in[3:0]`` to ``scan_out[3:0]``. The flops are swapped for scan flops
-after the floorplan and stitched after a first global placement, and
-``scan_out`` is tied off in the RTL. The stitch walks the flops in 100 um
+after the floorplan and stitched after a first global placement. Each
+``scan_out`` pad is driven by a hold cell (an AND with ``test_mode``), which
+keeps it low outside test mode, and the chain's last flop is stitched onto the
+hold cell's data input. The stitch walks the flops in 100 um
 vertical strips from west to east and puts the SPI and tag domain flops first,
 so only the first chain changes clock domain, twice. All three domains shift on
 the one scan clock. Each chain holds a quarter of the flops, and one load takes

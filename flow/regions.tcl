@@ -8,6 +8,15 @@
 # its registers, and grows with their area.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+
+# With the macros fixed, the macro placer still lays soft blockages over
+# their halos where it expects crowded wires. They would cover the bands
+# below, which are sized from the banks' own cells, so they are taken out.
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 set halo [ord::microns_to_dbu 20]
 set min_depth [ord::microns_to_dbu 60]
 set band_fill 0.55

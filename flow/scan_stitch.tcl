@@ -86,8 +86,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [[$inst findITerm Q] getNet]
   }
 
-  # The output pad was tied low; the tie cell goes if nothing else reads it.
-  set pad_input [[$block findInst u_pad_scan_out_$chain] findITerm c2p]
+  # The chain ends on the data input of its output's hold cell, which was tied
+  # low; the tie cell goes if nothing else reads it.
+  set hold [$block findInst "u_core.g_scan_out\[$chain\].u_hold.u_cell"]
+  if {$hold eq "NULL"} {
+    utl::error FLW 622 "No hold cell for scan output $chain"
+  }
+  set pad_input [$hold findITerm A]
   set tied [$pad_input getNet]
   $pad_input disconnect
   $pad_input connect $previous

@@ -21,15 +21,23 @@ module clock_reset
   output logic                spi_rst_n,               // rst_n only, SPI clock
 
   // UNIT CLOCK GATES
-  input  logic                frontend_clock_enable,
+  input  logic                receiver_clock_enable,
+  input  logic                loop_clock_enable,
+  input  logic                resampler_clock_enable,
+  input  logic                occupancy_clock_enable,
   input  logic                pattern_clock_enable,
-  input  logic                g2_clock_enable,
+  input  logic                history_clock_enable,
+  input  logic [CHANNELS-1:0] scanner_clock_enable,
   input  logic [CHANNELS-1:0] bank_clock_enable,
   input  logic                counter_clock_enable,
   input  logic                bist_clock_enable,
-  output logic                frontend_clk,
+  output logic                receiver_clk,
+  output logic                loop_clk,
+  output logic                resampler_clk,
+  output logic                occupancy_clk,
   output logic                pattern_clk,
-  output logic                g2_clk,
+  output logic                history_clk,
+  output logic [CHANNELS-1:0] scanner_clk,
   output logic [CHANNELS-1:0] bank_clk,
   output logic                counter_clk,
   output logic                bist_clk
@@ -107,11 +115,32 @@ module clock_reset
   );
 
   // UNIT CLOCK GATES
-  clock_gate u_frontend_gate (
+  clock_gate u_receiver_gate (
     .clk(core_clk),
-    .enable(frontend_clock_enable),
+    .enable(receiver_clock_enable),
     .test_enable(scan_en),
-    .gated_clk(frontend_clk)
+    .gated_clk(receiver_clk)
+  );
+
+  clock_gate u_loop_gate (
+    .clk(core_clk),
+    .enable(loop_clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(loop_clk)
+  );
+
+  clock_gate u_resampler_gate (
+    .clk(core_clk),
+    .enable(resampler_clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(resampler_clk)
+  );
+
+  clock_gate u_occupancy_gate (
+    .clk(core_clk),
+    .enable(occupancy_clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(occupancy_clk)
   );
 
   clock_gate u_pattern_gate (
@@ -121,12 +150,21 @@ module clock_reset
     .gated_clk(pattern_clk)
   );
 
-  clock_gate u_g2_gate (
+  clock_gate u_history_gate (
     .clk(core_clk),
-    .enable(g2_clock_enable),
+    .enable(history_clock_enable),
     .test_enable(scan_en),
-    .gated_clk(g2_clk)
+    .gated_clk(history_clk)
   );
+
+  for (genvar bank = 0; bank < CHANNELS; bank++) begin : g_scanner_gate
+    clock_gate u_gate (
+      .clk(core_clk),
+      .enable(scanner_clock_enable[bank]),
+      .test_enable(scan_en),
+      .gated_clk(scanner_clk[bank])
+    );
+  end
 
   for (genvar bank = 0; bank < CHANNELS; bank++) begin : g_bank_gate
     clock_gate u_gate (

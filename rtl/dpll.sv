@@ -23,7 +23,8 @@ module dpll
   output logic        locked,
   output logic [19:0] period_ps,
   output logic [31:0] phase_error,
-  output logic [31:0] missed_syncs
+  output logic [31:0] missed_syncs,
+  output logic        loop_busy
 );
 
   localparam int FRACTION = 16;
@@ -484,6 +485,11 @@ module dpll
       grid_update <= update_valid;
     end
   end
+
+  // The unit's clock must run while a sync is in the stages and while a
+  // setting differs from the value that the loop holds.
+  assign loop_busy = stage1_valid || stage2_valid || stage3_valid || update_valid || grid_update
+                     || prescale_change || phase_shift != phase_gain || period_shift != period_gain;
 
   // GRID OUTPUT
   logic grid_clk;

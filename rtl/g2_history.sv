@@ -14,12 +14,14 @@ module g2_history
 
   // TO THE SCANNERS
   output logic                              history_valid,
+  output logic [CHANNELS-1:0]               history_load,    // a copy of the valid per scanner
   output logic [CHANNELS-1:0]               history_word,
   output logic [G2_DEPTH-1:0][CHANNELS-1:0] entry_word,
   output logic [G2_DEPTH-1:0][5:0]          entry_lag,
   output logic [G2_DEPTH-1:0]               entry_valid,
   output logic [8:0]                        history_pairs,
-  output logic                              history_idle
+  output logic                              history_idle,
+  output logic                              history_busy
 );
 
   // Slot 0 holds the newest word itself and slots 1 to G2_DEPTH the entries before it, so the
@@ -113,11 +115,15 @@ module g2_history
     last_pulse <= word_pulse;
   end
 
+  // Each scanner loads its job from a register of its own, which keeps the
+  // load fan-out of one scanner off the other banks' paths across the hub.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       history_valid <= 1'b0;
+      history_load <= '0;
     end else begin
       history_valid <= word_valid;
+      history_load <= word_valid ? word : '0;
     end
   end
 
@@ -147,6 +153,9 @@ module g2_history
     history_pairs <= older_hits + {5'b00000, slot_hits[0]} - 9'd1;
   end
 
+  // The unit's clock must run while a word is out, and once more on a break
+  // that still has valid entries to clear.
   assign history_idle = !history_valid;
+  assign history_busy = history_valid || (history_break && |slot_valid);
 
 endmodule

@@ -10,7 +10,7 @@ module g2_scanner
   input  logic                              counter_clear,
 
   // FROM THE HISTORY
-  input  logic                              history_valid,
+  input  logic                              history_load,
   input  logic [CHANNELS-1:0]               history_word,
   input  logic [G2_DEPTH-1:0][CHANNELS-1:0] entry_word,
   input  logic [G2_DEPTH-1:0][5:0]          entry_lag,
@@ -60,7 +60,7 @@ module g2_scanner
   logic [8:0] drop_count;
   logic [32:0] dropped_sum;
 
-  assign load = history_valid && history_word[BANK];
+  assign load = history_load;
 
   // CLOCK GATES
   clock_gate u_gate_mask (

@@ -24,7 +24,6 @@ module galah_chip (
   logic        spi_cs_n_in;
   logic        spi_mosi_in;
   logic        spi_miso_out;
-  logic        spi_miso_en;
   logic        lock_out;
   logic        irq_out;
   logic        test_mode_in;
@@ -225,10 +224,9 @@ module galah_chip (
     .p2c(spi_mosi_in)
   );
 
-  sg13g2_IOPadTriOut16mA u_pad_spi_miso (
+  sg13g2_IOPadOut16mA u_pad_spi_miso (
     .pad(spi_miso),
-    .c2p(spi_miso_out),
-    .c2p_en(spi_miso_en)
+    .c2p(spi_miso_out)
   );
 
   // STATUS PADS
@@ -333,7 +331,6 @@ module galah_chip (
     .spi_cs_n(spi_cs_n_in),
     .spi_mosi(spi_mosi_in),
     .spi_miso(spi_miso_out),
-    .spi_miso_en(spi_miso_en),
     .lock(lock_out),
     .irq(irq_out),
     .test_mode(test_mode_in),

@@ -10,7 +10,6 @@ module galah_core
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
   output logic        spi_miso,
-  output logic        spi_miso_en,
   output logic        lock,
   output logic        irq,
   input  logic        test_mode,
@@ -31,15 +30,25 @@ module galah_core
   logic                spi_rst_n;
   logic                soft_core_reset;
   logic                soft_tag_reset;
-  logic                frontend_clock_enable;
+  logic                receiver_clock_enable;
+  logic                loop_clock_enable;
+  logic                resampler_clock_enable;
+  logic                occupancy_clock_enable;
   logic                pattern_clock_enable;
-  logic                g2_clock_enable;
+  logic                pattern_access_enable;
+  logic                history_clock_enable;
+  logic [CHANNELS-1:0] scanner_clock_enable;
   logic [CHANNELS-1:0] bank_clock_enable;
+  logic [CHANNELS-1:0] bank_access_enable;
   logic                counter_clock_enable;
   logic                bist_clock_enable;
-  logic                frontend_clk;
+  logic                receiver_clk;
+  logic                loop_clk;
+  logic                resampler_clk;
+  logic                occupancy_clk;
   logic                pattern_clk;
-  logic                g2_clk;
+  logic                history_clk;
+  logic [CHANNELS-1:0] scanner_clk;
   logic [CHANNELS-1:0] bank_clk;
   logic                counter_clk;
   logic                bist_clk;
@@ -82,6 +91,9 @@ module galah_core
   logic [19:0] period_ps;
   logic [31:0] phase_error;
   logic [31:0] missed_syncs;
+  logic        loop_busy;
+  logic        resampler_busy;
+  logic        occupancy_busy;
 
   // PLACED TAGS AND WORDS
   logic                      placed_valid;
@@ -111,6 +123,8 @@ module galah_core
 
   // G2 ENGINE
   logic                                history_valid;
+  logic [CHANNELS-1:0]                 history_load;
+  logic                                history_busy;
   logic [CHANNELS-1:0]                 history_word;
   logic [G2_DEPTH-1:0][CHANNELS-1:0]   entry_word;
   logic [G2_DEPTH-1:0][5:0]            entry_lag;
@@ -155,8 +169,16 @@ module galah_core
   logic [BANK_ADDR_BITS-1:0]              bist_inject_address;
   logic [MACROS-1:0]                      bist_inject_select;
 
-  // Scan chains are stitched after placement, so their outputs are tied here.
-  assign scan_out = '0;
+  // TEST OUTPUTS
+  // Scan chains are stitched after placement onto the data input of each hold
+  // cell, which keeps the scan pads low outside test mode.
+  for (genvar chain = 0; chain < 4; chain++) begin : g_scan_out
+    output_hold u_hold (
+      .data(1'b0),
+      .enable(test_mode),
+      .held(scan_out[chain])
+    );
+  end
 
   // CLOCKS, RESETS AND UNIT GATES
   clock_reset u_clock_reset (
@@ -175,19 +197,41 @@ module galah_core
     .receiver_rst_n(receiver_rst_n),
     .tag_rst_n(tag_rst_n),
     .spi_rst_n(spi_rst_n),
-    .frontend_clock_enable(frontend_clock_enable),
+    .receiver_clock_enable(receiver_clock_enable),
+    .loop_clock_enable(loop_clock_enable),
+    .resampler_clock_enable(resampler_clock_enable),
+    .occupancy_clock_enable(occupancy_clock_enable),
     .pattern_clock_enable(pattern_clock_enable),
-    .g2_clock_enable(g2_clock_enable),
+    .history_clock_enable(history_clock_enable),
+    .scanner_clock_enable(scanner_clock_enable),
     .bank_clock_enable(bank_clock_enable),
     .counter_clock_enable(counter_clock_enable),
     .bist_clock_enable(bist_clock_enable),
-    .frontend_clk(frontend_clk),
+    .receiver_clk(receiver_clk),
+    .loop_clk(loop_clk),
+    .resampler_clk(resampler_clk),
+    .occupancy_clk(occupancy_clk),
     .pattern_clk(pattern_clk),
-    .g2_clk(g2_clk),
+    .history_clk(history_clk),
+    .scanner_clk(scanner_clk),
     .bank_clk(bank_clk),
     .counter_clk(counter_clk),
     .bist_clk(bist_clk)
   );
+
+  // UNIT CLOCK ENABLES
+  // Each unit's gate opens for the valid bits at its input and inside it, so
+  // a unit that holds no work keeps its clock stopped through an acquisition.
+  // The front end stops as a whole while BIST runs.
+  assign loop_clock_enable = receiver_clock_enable
+                             && ((tag_valid && tag_channel == CHANNEL_SYNC) || loop_busy || counter_clear);
+  assign resampler_clock_enable = receiver_clock_enable && (tag_valid || resampler_busy);
+  assign occupancy_clock_enable = receiver_clock_enable
+                                  && (placed_valid || acq_stop || counter_clear || occupancy_busy);
+  assign pattern_clock_enable = !pattern_idle || pattern_access_enable;
+  assign history_clock_enable = word_valid || history_busy;
+  assign scanner_clock_enable = history_load | ~scan_idle | {CHANNELS{counter_clear}};
+  assign bank_clock_enable = ~bank_idle | bank_access_enable;
 
   // SPI AND REGISTERS
   spi_slave u_spi_slave (
@@ -198,7 +242,6 @@ module galah_core
     .spi_cs_n(spi_cs_n),
     .spi_mosi(spi_mosi),
     .spi_miso(spi_miso),
-    .spi_miso_en(spi_miso_en),
     .status(spi_status),
     .request(request),
     .request_write(request_write),
@@ -225,10 +268,9 @@ module galah_core
     .spi_status(spi_status),
     .soft_core_reset(soft_core_reset),
     .soft_tag_reset(soft_tag_reset),
-    .frontend_clock_enable(frontend_clock_enable),
-    .pattern_clock_enable(pattern_clock_enable),
-    .g2_clock_enable(g2_clock_enable),
-    .bank_clock_enable(bank_clock_enable),
+    .receiver_clock_enable(receiver_clock_enable),
+    .pattern_access_enable(pattern_access_enable),
+    .bank_access_enable(bank_access_enable),
     .counter_clock_enable(counter_clock_enable),
     .bist_clock_enable(bist_clock_enable),
     .acq_stop(acq_stop),
@@ -283,7 +325,7 @@ module galah_core
     .tag_clk(tag_domain_clk),
     .tag_rst_n(tag_rst_n),
     .tag_data(tag_data),
-    .core_clk(frontend_clk),
+    .core_clk(receiver_clk),
     .core_rst_n(receiver_rst_n),
     .test_mode(test_mode),
     .test_rst_n(rst_n),
@@ -299,7 +341,7 @@ module galah_core
   );
 
   dpll u_dpll (
-    .core_clk(frontend_clk),
+    .core_clk(loop_clk),
     .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .tag_valid(tag_valid),
@@ -318,11 +360,12 @@ module galah_core
     .locked(locked),
     .period_ps(period_ps),
     .phase_error(phase_error),
-    .missed_syncs(missed_syncs)
+    .missed_syncs(missed_syncs),
+    .loop_busy(loop_busy)
   );
 
   resampler u_resampler (
-    .core_clk(frontend_clk),
+    .core_clk(resampler_clk),
     .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .tag_valid(tag_valid),
@@ -339,11 +382,12 @@ module galah_core
     .placed_pulse(placed_pulse),
     .placed_phase(placed_phase),
     .placed_pass(placed_pass),
-    .placed_in_range(placed_in_range)
+    .placed_in_range(placed_in_range),
+    .resampler_busy(resampler_busy)
   );
 
   occupancy u_occupancy (
-    .core_clk(frontend_clk),
+    .core_clk(occupancy_clk),
     .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .placed_valid(placed_valid),
@@ -366,7 +410,8 @@ module galah_core
     .singles(singles),
     .late_tags(late_tags),
     .gated_tags(gated_tags),
-    .counters_saturated(front_saturated)
+    .counters_saturated(front_saturated),
+    .occupancy_busy(occupancy_busy)
   );
 
   // PATTERN HISTOGRAM
@@ -404,7 +449,7 @@ module galah_core
 
   // G2 ENGINE
   g2_history u_g2_history (
-    .clk(g2_clk),
+    .clk(history_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .word_valid(word_valid),
@@ -412,23 +457,25 @@ module galah_core
     .word_pulse(word_pulse),
     .history_break(history_break),
     .history_valid(history_valid),
+    .history_load(history_load),
     .history_word(history_word),
     .entry_word(entry_word),
     .entry_lag(entry_lag),
     .entry_valid(entry_valid),
     .history_pairs(history_pairs),
-    .history_idle(history_idle)
+    .history_idle(history_idle),
+    .history_busy(history_busy)
   );
 
   for (genvar bank = 0; bank < CHANNELS; bank++) begin : g_bank
     g2_scanner #(
       .BANK(bank)
     ) u_g2_scanner (
-      .clk(g2_clk),
+      .clk(scanner_clk[bank]),
       .rst_n(core_rst_n),
       .scan_en(scan_en),
       .counter_clear(counter_clear),
-      .history_valid(history_valid),
+      .history_load(history_load[bank]),
       .history_word(history_word),
       .entry_word(entry_word),
       .entry_lag(entry_lag),

@@ -25,7 +25,8 @@ module occupancy
   output logic [CHANNELS-1:0][31:0] singles,
   output logic [31:0]               late_tags,
   output logic [31:0]               gated_tags,
-  output logic                      counters_saturated
+  output logic                      counters_saturated,
+  output logic                      occupancy_busy
 );
 
   localparam int BREAK_RUN = 64;
@@ -186,7 +187,17 @@ module occupancy
   // STOP TIMEOUT
   // The quiet count runs through the whole acquisition and restarts on every
   // placed tag, so a stop that follows a long quiet spell closes at once.
+  // Only its low four bits are clocked every cycle; the upper bits take a
+  // carry or a restart.
   logic quiet_clk;
+  logic quiet_high_clk;
+  logic quiet_restart;
+  logic quiet_counting;
+  logic quiet_running;
+
+  assign quiet_restart = start || placed_valid;
+  assign quiet_counting = acquiring && quiet_cycles != STOP_TIMEOUT;
+  assign quiet_running = quiet_restart || quiet_counting;
 
   clock_gate u_quiet_gate (
     .clk(core_clk),
@@ -195,13 +206,30 @@ module occupancy
     .gated_clk(quiet_clk)
   );
 
+  clock_gate u_quiet_high_gate (
+    .clk(quiet_clk),
+    .enable((quiet_restart && quiet_cycles[13:4] != '0) || (quiet_counting && quiet_cycles[3:0] == 4'hF)),
+    .test_enable(scan_en),
+    .gated_clk(quiet_high_clk)
+  );
+
   always_ff @(posedge quiet_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      quiet_cycles <= '0;
-    end else if (start || placed_valid) begin
-      quiet_cycles <= '0;
+      quiet_cycles[3:0] <= '0;
+    end else if (quiet_restart) begin
+      quiet_cycles[3:0] <= '0;
     end else if (quiet_cycles != STOP_TIMEOUT) begin
-      quiet_cycles <= quiet_cycles + 1'b1;
+      quiet_cycles[3:0] <= quiet_cycles[3:0] + 4'd1;
+    end
+  end
+
+  always_ff @(posedge quiet_high_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      quiet_cycles[13:4] <= '0;
+    end else if (quiet_restart) begin
+      quiet_cycles[13:4] <= '0;
+    end else begin
+      quiet_cycles[13:4] <= quiet_cycles[13:4] + 10'd1;
     end
   end
 
@@ -275,7 +303,32 @@ module occupancy
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // The output flags are clocked only in cycles in which one of them changes.
+  logic output_clk;
+  logic word_valid_next;
+  logic empty_valid_next;
+  logic history_break_next;
+  logic front_drained_next;
+  logic output_change;
+
+  assign word_valid_next = emit && !start;
+  assign empty_valid_next = drain && !start;
+  assign history_break_next = emit ? empty_run == BREAK_RUN[6:0] : empty_after_word == BREAK_RUN[6:0];
+  assign front_drained_next = !start_early && !start && !acquiring && pending == 32'd0 && !word_valid && !empty_valid;
+  assign output_change = word_valid_next != word_valid
+                         || empty_valid_next != empty_valid
+                         || drain_count != empty_count
+                         || history_break_next != history_break
+                         || front_drained_next != front_drained;
+
+  clock_gate u_output_gate (
+    .clk(core_clk),
+    .enable(output_change),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       word_valid <= 1'b0;
       empty_valid <= 1'b0;
@@ -283,15 +336,11 @@ module occupancy
       history_break <= 1'b0;
       front_drained <= 1'b1;
     end else begin
-      word_valid <= emit && !start;
-      empty_valid <= drain && !start;
+      word_valid <= word_valid_next;
+      empty_valid <= empty_valid_next;
       empty_count <= drain_count;
-      if (emit) begin
-        history_break <= empty_run == BREAK_RUN[6:0];
-      end else begin
-        history_break <= empty_after_word == BREAK_RUN[6:0];
-      end
-      front_drained <= !start_early && !start && !acquiring && pending == 32'd0 && !word_valid && !empty_valid;
+      history_break <= history_break_next;
+      front_drained <= front_drained_next;
     end
   end
 
@@ -413,12 +462,25 @@ module occupancy
   end
 
   // SATURATION STATUS
+  logic counters_saturated_next;
+
+  assign counters_saturated_next = pulses_full || late_full || gated_full || singles_full != '0;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       counters_saturated <= 1'b0;
     end else begin
-      counters_saturated <= pulses_full || late_full || gated_full || singles_full != '0;
+      counters_saturated <= counters_saturated_next;
     end
   end
+
+  // UNIT CLOCK
+  // The unit's clock must run while a command moves through the alignment,
+  // intake is closing, empty pulses wait, the quiet count runs, an output
+  // flag changes or the saturation flag follows its counters. Placed tags and
+  // commands at the inputs open it from the outside.
+  assign occupancy_busy = start_early || stop_early || start || stop || stopping
+                          || pending != 32'd0 || word_valid || empty_valid || quiet_counting || output_change
+                          || counters_saturated_next != counters_saturated;
 
 endmodule

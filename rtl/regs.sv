@@ -20,10 +20,9 @@ module regs
   // RESETS AND CLOCK ENABLES
   output logic                    soft_core_reset,
   output logic                    soft_tag_reset,
-  output logic                    frontend_clock_enable,
-  output logic                    pattern_clock_enable,
-  output logic                    g2_clock_enable,
-  output logic [CHANNELS-1:0]     bank_clock_enable,
+  output logic                    receiver_clock_enable,
+  output logic                    pattern_access_enable,   // host read, clear or BIST
+  output logic [CHANNELS-1:0]     bank_access_enable,      // host read, clear or BIST
   output logic                    counter_clock_enable,
   output logic                    bist_clock_enable,
 
@@ -172,19 +171,46 @@ module regs
   logic        bist_clock_on;
   logic [MACROS-1:0] read_pending;
 
+  // REGISTER GROUP GATES
+  logic        handshake_clock_enable;
+  logic        handshake_clk;
+  logic        soft_clock_enable;
+  logic        soft_clk;
+  logic        result_clock_enable;
+  logic        result_clk;
+  logic        control_clock_enable;
+  logic        control_clk;
+  logic        enables_clock_enable;
+  logic        enables_clk;
+  logic        status_clock_enable;
+  logic        status_clk;
+  logic [2:0]  memory_tail_next;
+  logic [2:0]  bist_tail_next;
+  logic        receiver_enable_next;
+  logic        pattern_enable_next;
+  logic [CHANNELS-1:0] bank_enable_next;
+  logic        counter_enable_next;
+  logic        bist_enable_next;
+
   // STATUS AND FLAGS
   logic        locked_q;
   logic        bist_done_q;
   logic [FLAGS-1:0] flags;
   logic [FLAGS-1:0] flag_events;
+  logic [FLAGS-1:0] flags_next;
+  logic        saturated_next;
+  logic        irq_next;
   logic [FLAGS-1:0] irq_enable;
   logic [FLAGS-1:0] flags_all;
   logic [COUNTERS-1:0] counter_full;
+  logic [COUNTERS-1:0] full_next;
   logic        saturated;
   logic [31:0] acq_cycles;
-  logic [15:0] acq_cycles_low;
-  logic [15:0] acq_cycles_high;
-  logic        acq_low_carry;
+  logic [3:0]  acq_cycles_low;
+  logic [27:0] acq_cycles_high;
+  logic        acq_step;
+  logic        acq_high_enable;
+  logic        acq_high_clk;
   logic        acq_full;
   logic [31:0] status_word;
   logic [31:0] bist_result;
@@ -215,7 +241,17 @@ module regs
 
   // A request met while the core is in reset is answered at once with zero
   // and flagged, so the host never waits on a core that cannot reply.
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
+  assign handshake_clock_enable = request_new || access_start || access_done || flags_write
+                                  || core_ready == core_in_reset;
+
+  clock_gate u_handshake_gate (
+    .clk(clk),
+    .enable(handshake_clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(handshake_clk)
+  );
+
+  always_ff @(posedge handshake_clk or negedge handshake_rst_n) begin
     if (!handshake_rst_n) begin
       request_seen <= 1'b0;
       acknowledge <= 1'b0;
@@ -273,7 +309,17 @@ module regs
   // Each soft reset starts the cycle after the acknowledge of its own write
   // has toggled, and holds for 256 cycles so that a host can see core_ready
   // low in a status byte.
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
+  assign soft_clock_enable = soft_core_request || soft_tag_request || soft_core_pending || soft_tag_pending
+                             || soft_core_reset || soft_tag_reset;
+
+  clock_gate u_soft_gate (
+    .clk(clk),
+    .enable(soft_clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(soft_clk)
+  );
+
+  always_ff @(posedge soft_clk or negedge handshake_rst_n) begin
     if (!handshake_rst_n) begin
       soft_core_pending <= 1'b0;
       soft_tag_pending <= 1'b0;
@@ -458,8 +504,16 @@ module regs
     end
   end
   assign access_busy = memory_pending || access_done;
+  assign result_clock_enable = access_start || access_done || memory_pending || |host_read;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_result_gate (
+    .clk(clk),
+    .enable(result_clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_done <= 1'b0;
       access_result <= '0;
@@ -515,8 +569,20 @@ module regs
   assign clear_done = clearing && clear_address == '1;
 
   // Drained is set only after every unit has reported idle for eight cycles
-  // in a row, which covers the link and bank registers between them.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // in a row, which covers the link and bank registers between them. The
+  // group is clocked only while a command, drain, clear or BIST start moves it.
+  assign control_clock_enable = start_accept || stop_accept || clear_accept || bist_accept
+                                || bist_pending || bist_start || acq_stop || counter_clear
+                                || draining || clearing || |clear_write || settle_count != '0;
+
+  clock_gate u_control_gate (
+    .clk(clk),
+    .enable(control_clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       acq_run <= 1'b0;
       acq_stop <= 1'b0;
@@ -573,59 +639,94 @@ module regs
   // Enables are registered with a reset value of one, so every unit is clocked
   // while the core is in reset. An enable rises with the first request that
   // the unit must see, and the memories keep their clocks for seven cycles
-  // after their last access to let the bank pipelines finish.
+  // after their last clear or BIST access to let the bank pipelines finish.
+  // Updates from an acquisition open the bank gates from the banks' own valid
+  // bits, so these enables stay low while an acquisition only waits for tags.
   assign bist_active = bist_pending || bist_start || bist_busy;
-  assign memory_active = acq_run || draining || clearing || bist_active;
+  assign memory_active = clearing || bist_active;
   assign memory_clock_on = memory_active || memory_tail != '0 || start_accept || clear_accept;
   assign read_issue = memory_read ? MACROS'(1) << window_bank : '0;
   assign bist_clock_on = bist_active || bist_tail != '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign memory_tail_next = memory_active ? '1 : memory_tail - 3'(memory_tail != '0);
+  assign bist_tail_next = bist_active ? '1 : bist_tail - 3'(bist_tail != '0);
+  assign receiver_enable_next = !bist_active;
+  assign bank_enable_next = {CHANNELS{memory_clock_on}} | read_pending[CHANNELS-1:0] | read_issue[CHANNELS-1:0];
+  assign pattern_enable_next = memory_clock_on || read_pending[MACROS-1] || read_issue[MACROS-1];
+  assign counter_enable_next = acq_run || start_accept;
+  assign bist_enable_next = bist_clock_on || bist_accept;
+
+  // The enable registers are clocked only in cycles in which one of them changes.
+  assign enables_clock_enable = memory_tail_next != memory_tail
+                                || bist_tail_next != bist_tail
+                                || receiver_enable_next != receiver_clock_enable
+                                || bank_enable_next != bank_access_enable
+                                || pattern_enable_next != pattern_access_enable
+                                || counter_enable_next != counter_clock_enable
+                                || bist_enable_next != bist_clock_enable;
+
+  clock_gate u_enables_gate (
+    .clk(clk),
+    .enable(enables_clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(enables_clk)
+  );
+
+  always_ff @(posedge enables_clk or negedge rst_n) begin
     if (!rst_n) begin
       memory_tail <= '0;
       bist_tail <= '0;
-      frontend_clock_enable <= 1'b1;
-      pattern_clock_enable <= 1'b1;
-      g2_clock_enable <= 1'b1;
-      bank_clock_enable <= '1;
+      receiver_clock_enable <= 1'b1;
+      pattern_access_enable <= 1'b1;
+      bank_access_enable <= '1;
       counter_clock_enable <= 1'b1;
       bist_clock_enable <= 1'b1;
     end else begin
-      memory_tail <= memory_active ? '1 : memory_tail - 3'(memory_tail != '0);
-      bist_tail <= bist_active ? '1 : bist_tail - 3'(bist_tail != '0);
-      frontend_clock_enable <= !bist_active;
-      g2_clock_enable <= memory_clock_on;
-      bank_clock_enable <= {CHANNELS{memory_clock_on}} | read_pending[CHANNELS-1:0] | read_issue[CHANNELS-1:0];
-      pattern_clock_enable <= memory_clock_on || read_pending[MACROS-1] || read_issue[MACROS-1];
-      counter_clock_enable <= acq_run || start_accept;
-      bist_clock_enable <= bist_clock_on || bist_accept;
+      memory_tail <= memory_tail_next;
+      bist_tail <= bist_tail_next;
+      receiver_clock_enable <= receiver_enable_next;
+      bank_access_enable <= bank_enable_next;
+      pattern_access_enable <= pattern_enable_next;
+      counter_clock_enable <= counter_enable_next;
+      bist_clock_enable <= bist_enable_next;
     end
   end
 
   // ACQUISITION LENGTH
   // The clear lands at the end of the first acquisition cycle, so it loads 1.
-  // The count runs in two 16-bit halves with the low half's carry and the
-  // full flag registered a cycle ahead, which keeps every path to 16 bits.
+  // Only the low four bits step every cycle. The upper bits have their own
+  // gate, which opens only in the cycle in which the low bits wrap.
   assign acq_cycles = {acq_cycles_high, acq_cycles_low};
+  assign acq_step = acq_run && !acq_full;
+  assign acq_high_enable = counter_clear || (acq_step && acq_cycles_low == 4'hF);
+
+  clock_gate u_acq_high_gate (
+    .clk(counter_clk),
+    .enable(acq_high_enable),
+    .test_enable(scan_en),
+    .gated_clk(acq_high_clk)
+  );
 
   always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       acq_cycles_low <= '0;
-      acq_cycles_high <= '0;
-      acq_low_carry <= 1'b0;
       acq_full <= 1'b0;
     end else if (counter_clear) begin
-      acq_cycles_low <= 16'd1;
-      acq_cycles_high <= '0;
-      acq_low_carry <= 1'b0;
+      acq_cycles_low <= 4'd1;
       acq_full <= 1'b0;
-    end else if (acq_run && !acq_full) begin
-      acq_cycles_low <= acq_cycles_low + 16'd1;
-      acq_low_carry <= acq_cycles_low == 16'hFFFE;
-      acq_full <= acq_cycles_low == 16'hFFFE && acq_cycles_high == 16'hFFFF;
-      if (acq_low_carry) begin
-        acq_cycles_high <= acq_cycles_high + 16'd1;
-      end
+    end else if (acq_step) begin
+      acq_cycles_low <= acq_cycles_low + 4'd1;
+      acq_full <= acq_cycles_low == 4'hE && acq_cycles_high == '1;
+    end
+  end
+
+  always_ff @(posedge acq_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acq_cycles_high <= '0;
+    end else if (counter_clear) begin
+      acq_cycles_high <= '0;
+    end else begin
+      acq_cycles_high <= acq_cycles_high + 28'd1;
     end
   end
 
@@ -645,42 +746,56 @@ module regs
   // Saturation is detected one register stage behind the counters to keep
   // the 600-input reduction out of the counters' own paths. The memories
   // report a bin that an update left at 2^32 - 1 as a registered event, and
-  // the occupancy builder its own counters as one registered flag.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      counter_full <= '0;
-      saturated <= 1'b0;
-    end else begin
-      counter_full[0] <= &invalid_tags;
-      counter_full[1] <= &overflow_tags;
-      counter_full[2] <= &missed_syncs;
-      counter_full[3] <= acq_full;
-      for (int channel = 0; channel < CHANNELS; channel++) begin
-        counter_full[4 + channel] <= &retired[channel];
-        counter_full[4 + CHANNELS + channel] <= &dropped[channel];
-      end
-      saturated <= |counter_full || front_saturated || |memory_saturated;
+  // the occupancy builder its own counters as one registered flag. The status
+  // registers are clocked only in cycles in which one of them changes.
+  always_comb begin
+    full_next[0] = &invalid_tags;
+    full_next[1] = &overflow_tags;
+    full_next[2] = &missed_syncs;
+    full_next[3] = acq_full;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      full_next[4 + channel] = &retired[channel];
+      full_next[4 + CHANNELS + channel] = &dropped[channel];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign saturated_next = |counter_full || front_saturated || |memory_saturated;
+  assign flags_next = ((flags_write ? flags & ~access_data[FLAGS-1:0] : flags) | flag_events)
+                      & ~(FLAGS'(1) << FLAG_REQ_IN_RESET);
+  assign irq_next = |(flags_all & irq_enable);
+
+  assign status_clock_enable = full_next != counter_full
+                               || saturated_next != saturated
+                               || locked != locked_q
+                               || bist_done != bist_done_q
+                               || flags_next != flags
+                               || locked_q != lock
+                               || irq_next != irq;
+
+  clock_gate u_status_gate (
+    .clk(clk),
+    .enable(status_clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
+      counter_full <= '0;
+      saturated <= 1'b0;
       locked_q <= 1'b0;
       bist_done_q <= 1'b0;
       flags <= '0;
       lock <= 1'b0;
       irq <= 1'b0;
     end else begin
+      counter_full <= full_next;
+      saturated <= saturated_next;
       locked_q <= locked;
       bist_done_q <= bist_done;
-      if (flags_write) begin
-        flags <= (flags & ~access_data[FLAGS-1:0]) | flag_events;
-      end else begin
-        flags <= flags | flag_events;
-      end
-      flags[FLAG_REQ_IN_RESET] <= 1'b0;
+      flags <= flags_next;
       lock <= locked_q;
-      irq <= |(flags_all & irq_enable);
+      irq <= irq_next;
     end
   end
 

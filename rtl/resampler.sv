@@ -20,7 +20,8 @@ module resampler
   output logic [31:0]                 placed_pulse,
   output logic [7:0]                  placed_phase,
   output logic                        placed_pass,
-  output logic                        placed_in_range
+  output logic                        placed_in_range,
+  output logic                        resampler_busy
 );
 
   localparam int FRACTION = 16;
@@ -395,5 +396,8 @@ module resampler
       placed_valid <= stage_valid[STAGES-1];
     end
   end
+
+  // The unit's clock must run while any stage holds a tag.
+  assign resampler_busy = |align_valid[GRID_DELAY:1] || difference_valid || |stage_valid || placed_valid;
 
 endmodule

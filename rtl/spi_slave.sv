@@ -9,7 +9,6 @@ module spi_slave
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
   output logic        spi_miso,
-  output logic        spi_miso_en,
   input  logic [4:0]  status,              // core_ready, drained, lock, irq, bist_busy
   output logic        request,             // toggle
   output logic        request_write,
@@ -54,6 +53,7 @@ module spi_slave
   logic        load_response;
   logic        miso_next;
   logic        miso_inverted;
+  logic        miso_enable;
 
   // FRAME RESET
   // The armed flag is set by the fall of spi_cs_n that starts a frame while
@@ -79,10 +79,11 @@ module spi_slave
 
   assign frame_rst_n = test_mode ? pad_rst_n : (pad_rst_n && armed && !spi_cs_n);
 
-  // MISO is enabled from the falling edge of spi_cs_n because the host samples
-  // the first status bit on the first rising edge. The enable is one gate to
-  // keep that path short; the armed flag already falls with rst_n in a frame.
-  assign spi_miso_en = !test_mode && armed && !spi_cs_n;
+  // MISO drives data from the falling edge of spi_cs_n because the host
+  // samples the first status bit on the first rising edge, and is held low
+  // otherwise. The enable is one gate to keep that path short; the armed flag
+  // already falls with rst_n in a frame.
+  assign miso_enable = !test_mode && armed && !spi_cs_n;
 
   // STATUS AND ACKNOWLEDGE SYNCHRONIZERS
   sync_bits #(
@@ -222,7 +223,7 @@ module spi_slave
     end
   end
 
-  assign spi_miso = !miso_inverted;
+  assign spi_miso = miso_enable && !miso_inverted;
 
   // REQUEST
   // The toggle and held fields reset on rst_n only, so that a frame ended by

@@ -8,6 +8,7 @@ PIN = re.compile(r"\.([A-Za-z_][A-Za-z0-9_]*)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv")
+HOLD = re.compile(r"^\\?u_core\.g_scan_out\[\d\]\.u_hold\.u_cell$")  # passes the chain in test mode
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
 
 
@@ -41,7 +42,7 @@ def successors(instances, readers, net, pad_out):
                 found.append((name, "flop", flipped))
             elif pin == "c2p" and name == pad_out:
                 found.append((name, "pad", flipped))
-            elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master)):
+            elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master) or HOLD.match(name)):
                 output = pins.get("Y") or pins.get("X")
                 if output:
                     pending.append((output, flipped ^ bool(INVERTER.match(master))))

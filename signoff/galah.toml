@@ -73,8 +73,9 @@ period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
 # PORTS
-# lock, irq and scan_out settle within one core cycle in functional use. The
-# tester drives and strobes every data pin in shift mode.
+# lock and irq settle within one core cycle in functional use. The scan
+# outputs are held low outside test mode, and the tester drives and strobes
+# every data pin in shift mode.
 [[timing.port]]
 name = "lock"
 modes = ["func", "bist"]
@@ -82,11 +83,6 @@ output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "irq"
-modes = ["func", "bist"]
-output_ns = [0.0, 0.0]
-
-[[timing.port]]
-name = "scan_out*"
 modes = ["func", "bist"]
 output_ns = [0.0, 0.0]
 
@@ -109,6 +105,16 @@ name = ["u_pad_spi_miso/pad", "u_pad_lock/pad", "u_pad_irq/pad", "u_pad_scan_out
 reason = "board load of 10 pF on every output, inside the tables of the 16 mA pads"
 
 # CROSSINGS
+# The SPI frame armed flag takes rst_n at its clear on purpose: a frame cut by
+# rst_n is ignored to its end. The flag qualifies the frame reset and is no
+# synchronizer stage, so this entry comes ahead of the reset scheme.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["*u_spi_slave.armed*"]
+modes = ["func", "bist"]
+reason = "rst_n clears the SPI frame armed flag directly, so the rest of a frame cut by rst_n is ignored; the flag is set only by the fall of spi_cs_n, which the specification holds at least 5 ns after rst_n rises, and the bench pulses rst_n mid-frame"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

@@ -19,6 +19,10 @@ module galah_tb;
   logic [3:0]  scan_in;
   wire  [3:0]  scan_out;
 
+  // A weak pull-up, as on a host input, makes a released MISO read high, so the low checks
+  // below also catch a line that is not driven. The simulator reads an undriven line as 0.
+  assign (weak0, weak1) spi_miso = 1'b1;
+
   galah_chip dut (
     .core_clk (core_clk),
     .tag_clk  (tag_clk),
@@ -35,10 +39,6 @@ module galah_tb;
     .scan_in  (scan_in),
     .scan_out (scan_out)
   );
-
-  // A weak driver on MISO tells a released pad from a driven one.
-  logic miso_probe;
-  assign (weak0, weak1) spi_miso = miso_probe;
 
   // RUN SETTINGS
   string test_name;
@@ -86,6 +86,73 @@ module galah_tb;
   function automatic longint now_ps();
     return longint'($realtime * 1000.0 + 0.5);
   endfunction
+
+  // OUTPUT LEVELS
+  // MISO is a push-pull output, low whenever no frame can drive it, and scan_out is low
+  // outside test mode. Both are checked from the first fall of rst_n on, in every run.
+  // MISO is sampled on every core_clk edge and 1 ns after each change of select, reset or
+  // test mode.
+  localparam real MISO_SETTLE_NS = 1.0;
+  localparam int  LEVEL_REPORTS = 5;         // faults printed per output, the rest counted
+
+  bit      reset_seen;
+  bit      miso_idle;
+  realtime miso_idle_since;
+  int      miso_faults;
+  realtime test_mode_low_since;
+  realtime last_core_edge;
+  int      scan_out_faults;
+
+  function automatic void level_fault(ref int count, input string message);
+    count++;
+    if (count <= LEVEL_REPORTS)
+      fail(message);
+    else
+      error_count++;
+  endfunction
+
+  function automatic void check_miso_low();
+    string reason;
+    if (!reset_seen || !miso_idle || $realtime - miso_idle_since < MISO_SETTLE_NS)
+      return;
+    if (spi_miso === 1'b0)
+      return;
+    if (rst_n !== 1'b1)
+      reason = "rst_n low";
+    else if (test_mode !== 1'b0)
+      reason = "test mode";
+    else
+      reason = "spi_cs_n high";
+    level_fault(miso_faults, $sformatf("spi_miso is %b with %s, expected driven low (a released line reads 1)",
+                                       spi_miso, reason));
+  endfunction
+
+  always @(negedge rst_n)
+    reset_seen = 1'b1;
+
+  always @(spi_cs_n, rst_n, test_mode) begin
+    if (!miso_idle && (spi_cs_n !== 1'b0 || rst_n !== 1'b1 || test_mode !== 1'b0))
+      miso_idle_since = $realtime;
+    miso_idle = spi_cs_n !== 1'b0 || rst_n !== 1'b1 || test_mode !== 1'b0;
+  end
+
+  always @(spi_cs_n, rst_n, test_mode) begin
+    #(MISO_SETTLE_NS);
+    check_miso_low();
+  end
+
+  always @(negedge test_mode)
+    test_mode_low_since = $realtime;
+
+  // The edge samples the outputs of the cycle that ends there.
+  always @(posedge core_clk) begin
+    check_miso_low();
+    if (reset_seen && test_mode === 1'b0 && test_mode_low_since <= last_core_edge &&
+        scan_out !== 4'b0000)
+      level_fault(scan_out_faults, $sformatf("scan_out is %b with test_mode low for the whole cycle, expected 0000",
+                                             scan_out));
+    last_core_edge = $realtime;
+  end
 
   `include "tb_model.svh"
   `include "tb_converter.svh"
@@ -137,6 +204,13 @@ module galah_tb;
   // MAIN
   initial begin
     error_count = 0;
+    reset_seen = 1'b0;
+    miso_idle = 1'b1;
+    miso_idle_since = 0.0;
+    miso_faults = 0;
+    test_mode_low_since = 0.0;
+    last_core_edge = 0.0;
+    scan_out_faults = 0;
     run_started = 1'b0;
     run_finished = 1'b0;
     watchdog_ns = 2.0e6;
@@ -144,7 +218,6 @@ module galah_tb;
     spi_sck = 1'b0;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
-    miso_probe = 1'b0;
     test_mode = 1'b1;
     scan_en = 1'b0;
     scan_in = 4'b0;
@@ -167,6 +240,10 @@ module galah_tb;
     run_started = 1'b1;
     wait (run_finished);
 
+    if (miso_faults > LEVEL_REPORTS)
+      $display("spi_miso not driven low at %0d samples in all", miso_faults);
+    if (scan_out_faults > LEVEL_REPORTS)
+      $display("scan_out not low at %0d samples in all", scan_out_faults);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -33,6 +33,8 @@
   longint        detector_tags_sent;
   int            queue_high_water;
   bit            converter_direct;     // the run drives tag_data itself
+  logic [27:0]   held_time;            // time lines of an empty beat
+  bit            empty_time_random;    // a converter that does not hold its time lines
   int            sync_run;             // syncs on consecutive beats
   int            sync_run_max;
 
@@ -183,6 +185,8 @@
     sync_run = 0;
     sync_run_max = 0;
     converter_direct = 1'b0;
+    held_time = 28'd0;
+    empty_time_random = 1'b0;
     laser_reset_traffic();
     forever begin
       if (laser_next_ps > now_ps())
@@ -195,6 +199,18 @@
   end
 
   // TAG PORT
+  // An empty beat is channel 15 with the time lines held at the last tag's time, zero
+  // before the first tag. The tracking below also covers tags that a run drives itself.
+  always @(tag_data)
+    if (tag_data[31:28] != CHANNEL_NONE)
+      held_time = tag_data[27:0];
+
+  function automatic logic [31:0] empty_beat();
+    if (empty_time_random)
+      return {CHANNEL_NONE, 28'($urandom)};
+    return {CHANNEL_NONE, held_time};
+  endfunction
+
   // New data goes out 1.5 ns after the edge that samples the old, inside the hold margin.
   initial begin
     forever begin
@@ -205,7 +221,7 @@
       if (tag_queue.size() > 0 && tag_queue[0].due_ps <= now_ps())
         tag_data = tag_queue.pop_front().word;
       else
-        tag_data = {CHANNEL_NONE, 28'(now_ps() + converter_offset_ps)};
+        tag_data = empty_beat();
       sync_run = (tag_data[31:28] == CHANNEL_SYNC) ? sync_run + 1 : 0;
       if (sync_run > sync_run_max)
         sync_run_max = sync_run;

@@ -430,7 +430,7 @@
       @(posedge tag_clk);
       #1.5;
     end
-    tag_data = {CHANNEL_NONE, 28'd0};
+    tag_data = empty_beat();
     converter_direct = 1'b0;
     #200.0;
     check_reg(REG_INVALID_TAGS, 32'd4, "INVALID_TAGS from beats on edges 1 to 8 after rst_n");
@@ -463,7 +463,7 @@
       edge_time[beat] = $realtime;
       #1.5;
     end
-    tag_data = {CHANNEL_NONE, 28'd0};
+    tag_data = empty_beat();
     converter_direct = 1'b0;
     #300.0;
     reg_read(REG_INVALID_TAGS, count_after);
@@ -507,7 +507,7 @@
     converter_flush();
     converter_direct = 1'b1;
     tag_clock_stopped = 1'b1;
-    tag_data = {CHANNEL_NONE, 28'd0};
+    tag_data = empty_beat();
     rst_n = 1'b0;
     #20.0;
     test_mode = 1'b1;
@@ -519,11 +519,11 @@
       if (cycle % SYNC_CYCLES == 0)
         tag_data = {CHANNEL_SYNC, 28'(longint'(cycle) * cycle_ps)};
       else
-        tag_data = {CHANNEL_NONE, 28'(longint'(cycle) * cycle_ps)};
+        tag_data = empty_beat();
     end
     if (lock !== 1'b1)
       fail("test mode: no lock from syncs driven on core_clk with tag_clk stopped");
-    tag_data = {CHANNEL_NONE, 28'd0};
+    tag_data = empty_beat();
     rst_n = 1'b0;
     #20.0;
     test_mode = 1'b0;
@@ -805,6 +805,42 @@
     reg_write(REG_IRQ_FLAGS, 32'h1FF);
     wait_lock(real'(30 * 4 * laser_period_ps) / 1000.0, "lock at 12500 ps");
     check_period("locked at 12500 ps");
+
+    // PRESCALE 1 and 0 act as 2, so the effective value stays and the loop keeps its lock
+    for (int value_written = 1; value_written >= 0; value_written--) begin
+      reg_write(REG_PRESCALE, 32'(value_written));
+      #(real'(20 * 4 * laser_period_ps) / 1000.0);
+      if (lock !== 1'b1)
+        fail($sformatf("PRESCALE %0d at P = 4 restarted the loop", value_written));
+    end
+    reg_read(REG_IRQ_FLAGS, value);
+    if (value[FLAG_LOCK_LOST])
+      fail("LOCK_LOST set by PRESCALE values that act as 2");
+    check_period("after PRESCALE 1 and 0");
+    reg_write(REG_PRESCALE, 32'd2);
+
+    // Other loop gains. The laser stops until every tag has left the converter, so no sync
+    // in flight meets the change. The gap loses the grid, and the loop locks again with
+    // phase shift 3 and period shift 7.
+    laser_on = 1'b0;
+    converter_flush();
+    reg_write(REG_LOOP_GAIN, 32'h0000_0703);
+    check_reg(REG_LOOP_GAIN, 32'h0000_0703, "LOOP_GAIN");
+    model.loop_phase_shift = 3;
+    model.loop_period_shift = 7;
+    laser_on = 1'b1;
+    wait_pulse(laser_pulse + 8);
+    #200.0;
+    if (lock !== 1'b0)
+      fail("lock kept across a gap of more than 16 sync intervals");
+    wait_lock(real'(30 * 4 * laser_period_ps) / 1000.0 + 2000.0, "lock with loop gains 3 and 7");
+    expect_equal("lock losses in the loop model after the gap", model.loop_lock_losses, 2);
+    for (int step = 0; step < 4; step++) begin
+      #1000.0;
+      laser_period_ps += 2;
+    end
+    #2000.0;
+    check_period("tracking with loop gains 3 and 7");
     lock_monitor_on = 1'b0;
   endtask
 
@@ -872,6 +908,24 @@
     watchdog_ns = 3.0e6;
     chip_reset();
     laser_start(13158, 2);
+
+    // Empty beats with random time fields, as from a converter that does not hold its time
+    // lines. The chip ignores the time of a channel-15 beat, so every count and the lock
+    // must be as with held lines.
+    lock_monitor_on = 1'b1;
+    acquisition_start();
+    lossless_traffic(8'b1111_0000, 0.05);
+    empty_time_random = 1'b1;
+    #4000.0;
+    empty_time_random = 1'b0;
+    if (lock !== 1'b1)
+      fail("empty beats with random time fields: lock lost");
+    acquisition_stop(1'b0);
+    lock_monitor_on = 1'b0;
+    check_counts("empty beats with random time fields", 1'b0);
+    expect_lossless("empty beats with random time fields");
+    check_rows("empty beats with random time fields", 7, 8'b1111_0000, 8);
+
     acquisition_start();
     for (int round = 0; round < 3; round++) begin
       lossless_traffic(8'b0000_1111, 0.05);
@@ -1100,6 +1154,30 @@
     if (drained_ns > 144000.0 + 1400.0)
       fail($sformatf("stop with the laser off: DRAINED %0.0f ns after the last tag", drained_ns));
     check_counts("stop with the laser off", 1'b0);
+
+    // A STOP after a quiet spell longer than 16,384 cycles closes intake at once, because
+    // the quiet count runs through the acquisition.
+    laser_on = 1'b1;
+    wait_lock(real'(30 * 4 * laser_period_ps) / 1000.0 + 2000.0, "lock before the quiet spell");
+    acquisition_start();
+    lossless_traffic(8'b0011_0000, 0.05);
+    #2000.0;
+    laser_detectors_on = 1'b0;
+    pulse = laser_pulse + 2;
+    script_tag(pulse, 5, laser_period_ps / 2);
+    wait_pulse(pulse);
+    laser_on = 1'b0;
+    laser_off_time = $realtime;
+    #(real'(CONVERTER_LATENCY_PS) / 1000.0 + 16384.0 * core_period_ns + 1000.0);
+    model.record_on = 1'b0;
+    model.build_close();
+    control(CONTROL_STOP);
+    acquisition_stop_ps = now_ps();
+    stop_time = $realtime;
+    wait_status(STATUS_DRAINED, 1'b1, 5000.0, "stop after a quiet spell");
+    $display("stop after a quiet spell: DRAINED %0.0f ns after STOP", $realtime - stop_time);
+    intake_end_ps = longint'(laser_off_time * 1000.0);
+    check_counts("stop after a quiet spell", 1'b0);
   endtask
 
   // BIST
@@ -1166,7 +1244,7 @@
           @(posedge tag_clk);
           #1.5;
         end
-        tag_data = {CHANNEL_NONE, 28'd0};
+        tag_data = empty_beat();
         converter_direct = 1'b0;
       end
     join

@@ -42,36 +42,15 @@
   end
 
   task automatic spi_bit(input bit out_bit, output bit in_bit);
-    bit low_reading;
-    bit high_reading;
     spi_mosi = out_bit;
-    #(SPI_HALF_NS - 1.0);
-    miso_probe = 1'b0;
-    #0.1;
-    low_reading = spi_miso;
-    miso_probe = 1'b1;
-    #0.1;
-    high_reading = spi_miso;
-    if (low_reading != high_reading && !frame_unarmed)
-      fail("MISO is not driven inside a frame");
-    in_bit = high_reading;
+    #(SPI_HALF_NS - 0.8);
+    if ($isunknown(spi_miso))
+      fail("MISO is unknown inside a frame");
+    in_bit = spi_miso;
     #0.8;
     spi_sck = 1'b1;
     #(SPI_HALF_NS);
     spi_sck = 1'b0;
-  endtask
-
-  task automatic check_miso_released(string when);
-    bit low_reading;
-    bit high_reading;
-    miso_probe = 1'b0;
-    #0.1;
-    low_reading = spi_miso;
-    miso_probe = 1'b1;
-    #0.1;
-    high_reading = spi_miso;
-    if (low_reading != 1'b0 || high_reading != 1'b1)
-      fail($sformatf("MISO is driven %s", when));
   endtask
 
   // One process drives every frame, so the frame code exists once in the simulator.
@@ -131,10 +110,19 @@
         if (last_status[7:5] != 3'b101)
           fail($sformatf("status byte 0x%02h does not start with 101", last_status));
       end
-      #5.0;
-      check_miso_released("with select high");
-      if (frame_gap_ns > 5.2)
-        #(frame_gap_ns - 5.2);
+
+      // after the status byte MISO is low, read data aside
+      if (!frame_unarmed && frame_out.size() >= 8) begin
+        logic [7:0] command;
+        for (int i = 0; i < 8; i++)
+          command[7 - i] = frame_out[i];
+        for (int i = 8; i < frame_in.size(); i++)
+          if (frame_in[i] && !(command == SPI_READ && i >= READ_DATA_BIT)) begin
+            fail($sformatf("MISO high for edge %0d of a frame with command 0x%02h", i + 1, command));
+            break;
+          end
+      end
+      #(frame_gap_ns);
       frame_replies++;
     end
   end

@@ -31,7 +31,6 @@
       fail("lock is high after reset");
     if (irq !== 1'b0)
       fail("irq is high after reset");
-    check_miso_released("after reset");
   endtask
 
   task automatic wait_lock(input real timeout_ns, input string what);

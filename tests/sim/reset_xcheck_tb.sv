@@ -71,7 +71,7 @@ module reset_xcheck_tb;
     expect_known({"lock ", when}, lock);
     expect_known({"irq ", when}, irq);
     expect_known({"scan_out ", when}, scan_out);
-    expect_known({"spi_miso enable ", when}, dut.u_pad_spi_miso.c2p_en);
+    expect_known({"spi_miso ", when}, dut.u_pad_spi_miso.c2p);
   endtask
 
   // One mode 0 bit: MOSI set on the falling edge, MISO read before the rising edge.
@@ -80,7 +80,6 @@ module reset_xcheck_tb;
     #(SPI_HALF_NS - 1.0);
     in_bit = spi_miso;
     expect_known({"spi_miso ", what}, in_bit);
-    expect_known({"spi_miso enable ", what}, dut.u_pad_spi_miso.c2p_en);
     #1.0;
     spi_sck = 1'b1;
     #(SPI_HALF_NS);
@@ -128,8 +127,8 @@ module reset_xcheck_tb;
     // The first frame after reset reads the status byte and the chip ID.
     spi_cs_n = 1'b0;
     #(SPI_HALF_NS);
-    if (dut.u_pad_spi_miso.c2p_en !== 1'b1) begin
-      $display("FAIL reset: spi_miso enable is %b with select low", dut.u_pad_spi_miso.c2p_en);
+    if (dut.u_pad_spi_miso.c2p !== 1'b1) begin
+      $display("FAIL reset: spi_miso is %b with select low, not the status byte's first bit", dut.u_pad_spi_miso.c2p);
       unknown++;
     end
     frame = {8'h03, 16'h0000, 8'h00, 32'h0};
