@@ -284,8 +284,11 @@ reviewer's arithmetic, and the power runs of the routed layout replace it.
        of the time, and the reviewer estimated idle at about 19% of full
        load.
      - high
-     - No change to the plan. Idle is measured on the routed layout, by unit
-       and kind of cell, and the ratio stands in the README with its run.
+     - No change to the plan at review. Idle is measured on the routed
+       layout, by unit and kind of cell. After the first measurement (24.1%)
+       the bin-0 runs wait for a whole step of 255 pulses during an
+       acquisition, which stops the pattern bank's per-sync updates; this
+       step was not put through a review of its own.
      - ``make power-ratios`` and ``make power-breakdown`` on the routed
        layout.
    * - GR-4

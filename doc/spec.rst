@@ -176,9 +176,10 @@ Non-empty words go to the pattern histogram and the g2 history at one per
 cycle.
 
 Empty pulses are not written one by one. They accumulate in a pending count
-that drains into bin 0 in steps of up to 255, only in cycles that carry no
-word. A word therefore never waits for an empty run, and in idle the pattern
-bank works about once per sync interval. The builder raises a history break
+that drains into bin 0 in steps of 255 during an acquisition, and the rest once
+intake has closed, only in cycles that carry no word. A word therefore never
+waits for an empty run, and in idle the pattern bank works once for 255
+pulses. The builder raises a history break
 when 64 or more empty pulses lie between two words, and the g2 history then
 invalidates all entries before it takes the new word.
 
@@ -542,8 +543,9 @@ In idle at 76 MHz and P = 4 a sync arrives about every six core cycles. The
 tag capture register runs on every beat and the FIFO is written once a sync.
 The read side runs every cycle. The loop and the resampler stages run for the
 cycles that a sync spends in them, and the occupancy builder runs once a sync
-and for the timeout's low bits. The pattern bank takes one bin-0 update a sync
-interval, and the history, the scanners and the g2 banks stay stopped.
+and for the timeout's low bits. The pattern bank takes one bin-0 update for
+255 empty pulses, and the history, the scanners and the g2 banks stay
+stopped.
 
 Each macro is enabled only in cycles with an access, as given in section
 "Count banks". Its clock pin also sees the edge of the cycle after a read,
@@ -991,8 +993,9 @@ placed design replaces them.
 
 Counting each empty pulse in bin 0 would have kept the pattern bank and its
 word link busy at 76 M updates a second in idle. The deferred runs leave one
-bin-0 update per sync interval instead. In idle only the tag capture, the FIFO,
-the DPLL, that update and the clock root run. We hold idle to the stricter
+bin-0 update for 255 empty pulses instead. What else runs in idle is listed in
+section "Clock gating", and the measured split by unit is in the run records.
+We hold idle to the stricter
 reading of its limit, 15% of the full-load standard-cell power rather than of
 the total.
 

@@ -236,6 +236,10 @@ module occupancy
   // EMPTY RUN ACCUMULATION
   // Empty pulses drain from the registered count only, so one tag's addition
   // reaches the output a cycle later, and only in cycles without a word.
+  // During an acquisition they wait until a whole step of 255 is pending, so
+  // in idle the pattern bank takes one update for 255 pulses and not one for
+  // each sync interval; the rest drains once intake has closed.
+  logic        drain_ready;
   logic        drain;
   logic [7:0]  drain_amount;
   logic [7:0]  drain_count;
@@ -245,9 +249,10 @@ module occupancy
   logic [32:0] pending_sum;
   logic        pending_clk;
 
-  assign drain = !emit && pending != 32'd0;
-  assign drain_amount = pending > 32'd255 ? 8'd255 : pending[7:0];
-  assign drain_count = drain ? drain_amount : 8'd0;
+  assign drain_ready = pending > 32'd254 || !acquiring;
+  assign drain = !emit && pending != 32'd0 && drain_ready;
+  assign drain_amount = !drain ? 8'd0 : (pending > 32'd255 ? 8'd255 : pending[7:0]);
+  assign drain_count = drain_amount;
   assign pending_less = {1'b0, pending} - {25'b0, drain_amount};
   assign pending_one = {1'b0, pending} + 33'd1 - {25'b0, drain_amount};
 
@@ -268,7 +273,7 @@ module occupancy
 
   clock_gate u_pending_gate (
     .clk(core_clk),
-    .enable(start || completes || pending != 32'd0),
+    .enable(start || completes || drain),
     .test_enable(scan_en),
     .gated_clk(pending_clk)
   );
@@ -480,7 +485,7 @@ module occupancy
   // flag changes or the saturation flag follows its counters. Placed tags and
   // commands at the inputs open it from the outside.
   assign occupancy_busy = start_early || stop_early || start || stop || stopping
-                          || pending != 32'd0 || word_valid || empty_valid || quiet_counting || output_change
+                          || drain || word_valid || empty_valid || quiet_counting || output_change
                           || counters_saturated_next != counters_saturated;
 
 endmodule
