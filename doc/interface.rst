@@ -556,8 +556,11 @@ CLEAR_BUSY is set meanwhile.
 
 BIST_START is taken when no acquisition, drain, clear or BIST runs. The run
 takes about 10,260 core cycles (89 us), during which BIST_BUSY is set and the
-front end is stopped. Beats then fill the FIFO and are lost, and the loop sees
-the run as a gap in the syncs and normally unlocks. OVERFLOW_TAGS takes the
+front end is stopped. The FIFO keeps the first 16 beats that arrive during the
+run, and the front end takes them when it restarts. Later beats are lost, and
+the loop sees the run as a gap in the syncs and normally unlocks. A soft tag
+reset during a run clears both sides of the FIFO, so when the run ends the
+FIFO holds only beats that arrived after that reset ended. OVERFLOW_TAGS takes the
 lost beats from a 4-bit Gray count when the front end restarts, which makes it
 exact only up to 15 lost beats per run. The host runs BIST with the converter
 quiet, or ignores OVERFLOW_TAGS and waits for LOCK after the run. BIST_DONE and

@@ -26,9 +26,9 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # FLOORPLAN
-export DIE_AREA = 0 0 2970 2370
-export CORE_AREA = 360 362.88 2609.76 2007.18
-export RESERVED_CORNER = 750 550
+export DIE_AREA = 0 0 2970 2450
+export CORE_AREA = 360 362.88 2609.76 2086.56
+export RESERVED_CORNER = 749.92 574.56
 export FOOTPRINT_TCL = $(FLOW_DIR)/pads.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl

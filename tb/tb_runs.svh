@@ -500,29 +500,79 @@
   // Test mode puts every domain on core_clk and takes the resets straight from rst_n. With
   // tag_clk stopped, syncs driven on core_clk edges must still reach the loop, which locks
   // at its reset settings (P = 4) with no SPI access.
-  task automatic test_mode_capture();
-    localparam int SYNC_CYCLES = 8;
+  localparam int TEST_SYNC_CYCLES = 8;
+  localparam int TEST_LOCK_CYCLES = 32 * TEST_SYNC_CYCLES;
+
+  int test_cycle;
+
+  // Drives a sync every TEST_SYNC_CYCLES cycles and pulses rst_n for its shortest length
+  // between two core_clk edges, first once the cycle count reaches first_reset and then
+  // second_reset cycles later, where each is used when not negative. Returns the syncs
+  // driven from the last reset until lock rose, or -1 without lock.
+  task automatic test_mode_syncs(input int first_reset, input int second_reset, output int syncs);
     longint cycle_ps = longint'(core_period_ns * 1000.0 + 0.5);
+    int     reset_cycle = first_reset;
+    bit     counting = first_reset < 0;
+    syncs = 0;
+    for (int cycle = 0; cycle < reset_cycle + TEST_LOCK_CYCLES; cycle++) begin
+      @(posedge core_clk);
+      #1.0;
+      if (cycle == reset_cycle) begin
+        pulse_rst_n(RESET_MIN_NS);
+        if (lock !== 1'b0)
+          fail("test mode: lock high after rst_n");
+        counting = 1'b1;
+        syncs = 0;
+        if (second_reset >= 0 && reset_cycle == first_reset)
+          reset_cycle = first_reset + second_reset;
+      end
+      if (test_cycle % TEST_SYNC_CYCLES == 0) begin
+        tag_data = {CHANNEL_SYNC, 28'(longint'(test_cycle) * cycle_ps)};
+        syncs += counting;
+      end else begin
+        tag_data = empty_beat();
+      end
+      test_cycle++;
+      if (counting && cycle >= reset_cycle && lock === 1'b1)
+        return;
+    end
+    syncs = -1;
+  endtask
+
+  // After every reset the loop must need as many syncs to lock as after the first, whether
+  // the reset met it locked or acquiring, and in whichever cycle of a sync's way through
+  // capture, FIFO, synchronizer and loop it fell.
+  task automatic test_mode_capture();
+    int first_syncs;
+    int syncs;
     laser_on = 1'b0;
     converter_flush();
     converter_direct = 1'b1;
     tag_clock_stopped = 1'b1;
     tag_data = empty_beat();
+    test_cycle = 0;
     rst_n = 1'b0;
     #20.0;
     test_mode = 1'b1;
     #20.0;
     rst_n = 1'b1;
-    for (int cycle = 0; cycle < 32 * SYNC_CYCLES && lock !== 1'b1; cycle++) begin
-      @(posedge core_clk);
-      #1.0;
-      if (cycle % SYNC_CYCLES == 0)
-        tag_data = {CHANNEL_SYNC, 28'(longint'(cycle) * cycle_ps)};
-      else
-        tag_data = empty_beat();
-    end
-    if (lock !== 1'b1)
+    test_mode_syncs(-1, -1, first_syncs);
+    if (first_syncs < 0)
       fail("test mode: no lock from syncs driven on core_clk with tag_clk stopped");
+    else
+      expect_within("test mode: syncs driven until lock", first_syncs, 18, 20);
+    $display("test mode: lock after %0d syncs", first_syncs);
+    for (int phase = 0; phase < TEST_SYNC_CYCLES; phase++) begin
+      test_mode_syncs(TEST_SYNC_CYCLES + (phase + TEST_SYNC_CYCLES - test_cycle % TEST_SYNC_CYCLES) % TEST_SYNC_CYCLES,
+                      -1, syncs);
+      expect_equal($sformatf("test mode: syncs to lock after rst_n in cycle %0d of a sync interval", phase),
+                   syncs, first_syncs);
+      test_mode_syncs(TEST_SYNC_CYCLES + (phase + TEST_SYNC_CYCLES - test_cycle % TEST_SYNC_CYCLES) % TEST_SYNC_CYCLES,
+                      10 * TEST_SYNC_CYCLES + 3, syncs);
+      expect_equal($sformatf("test mode: syncs to lock after rst_n in acquisition, cycle %0d", phase),
+                   syncs, first_syncs);
+    end
+
     tag_data = empty_beat();
     rst_n = 1'b0;
     #20.0;
@@ -1223,6 +1273,48 @@
       reg_read_words(WINDOW_G2 + 16'(bank * 512), 1, words);
   endtask
 
+  task automatic send_invalid_beats(input int count);
+    converter_direct = 1'b1;
+    for (int beat = 0; beat < count; beat++) begin
+      tag_data = {4'd9 + 4'(beat % 6), 28'(beat)};
+      @(posedge tag_clk);
+      #1.5;
+    end
+    tag_data = empty_beat();
+    converter_direct = 1'b0;
+  endtask
+
+  // A tag reset inside a BIST run, while the stopped read side holds both FIFO pointers at
+  // 20. The reset must clear both sides, so the write side then takes 8 beats into an empty
+  // FIFO and loses none. A read pointer left at 20 would fill the FIFO after 4.
+  task automatic bist_tag_reset();
+    logic [31:0] value;
+    real         reset_end;
+    laser_on = 1'b0;
+    converter_flush();
+    chip_reset(RESET_MIN_NS);
+    #200.0;
+    send_invalid_beats(20);
+    #200.0;
+    check_reg(REG_INVALID_TAGS, 32'd20, "INVALID_TAGS ahead of a tag reset inside BIST");
+
+    control(CONTROL_BIST_START);
+    send_invalid_beats(3);
+    control(CONTROL_TAG_RESET);
+    reset_end = frame_edge_time[55] + 256.0 * core_period_ns;
+    #(reset_end + 300.0 - $realtime);
+    send_invalid_beats(8);
+    wait_status(STATUS_BIST_BUSY, 1'b0, 400000.0, "BIST with a tag reset inside");
+    check_reg(REG_BIST_RESULT, 32'h0001_0000, "BIST_RESULT of a run with a tag reset inside");
+    check_reg(REG_OVERFLOW_TAGS, 32'd0, "OVERFLOW_TAGS after 8 beats that followed a tag reset inside BIST");
+
+    // the FIFO takes beats again
+    reg_read(REG_INVALID_TAGS, value);
+    send_invalid_beats(5);
+    #200.0;
+    check_reg(REG_INVALID_TAGS, value + 32'd5, "INVALID_TAGS after a BIST run with a tag reset inside");
+  endtask
+
   task automatic run_bist();
     logic [31:0] words[$];
     logic [31:0] value;
@@ -1294,4 +1386,6 @@
     reg_read_words(WINDOW_G2 + 16'(7 * 512 + 505), 7, words);
     foreach (words[i])
       expect_equal($sformatf("bank 7 word %0d after CLEAR", 505 + i), words[i], 0);
+
+    bist_tag_reset();
   endtask
