@@ -14,7 +14,7 @@ include tools/handoff.mk
 
 help:
 	@echo "make ci          continuous-integration checks (the README's test command)"
-	@echo "make bench       bench, mutants, design and lock checks of the sign-off command"
+	@echo "make bench       bench, coverage, mutants, design and lock checks of the sign-off command"
 	@echo "make place       synthesis, floorplan, grid, scan and placement"
 	@echo "make equivalence placed netlist against the RTL"
 	@echo "make early       sign-off constraint checks on the placed layout"
@@ -26,7 +26,7 @@ help:
 
 # FUNCTION
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-bench
 
 model-test:
 	python3 -m model.tests

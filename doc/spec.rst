@@ -27,81 +27,114 @@ most one tag, one pulse word and, per bank, one counter update per cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 14 40 12
+   :widths: 16 14 12 36 11 11
 
    * - unit
      - module
      - clock
      - function
      - cells (est.)
+     - placed cells
    * - tag receiver
      - ``tag_rx``
      - tag_clk, core_clk
      - capture registers by the tag pads, 16-entry Gray-pointer FIFO
      - 900
+     - 2,461
    * - digital PLL
      - ``dpll``
      - core_clk
      - locks to channel 8, holds period and next-sync phase with 16 fraction
        bits
      - 2,000
+     - 11,639
    * - resampler
      - ``resampler``
      - core_clk
      - pulse index and 8-bit phase per tag, per-channel phase gate
      - 2,800
+     - 8,442
    * - occupancy builder
      - ``occupancy``
      - core_clk
      - one word per pulse, deferred bin-0 runs, singles counters, history
        break
      - 1,800
+     - 3,288
    * - pattern histogram
      - ``pattern_hist``
      - core_clk
      - count bank on the 256x32 macro
      - 700
+     - 1,253
    * - g2 history
      - ``g2_history``
      - core_clk
      - last G2_DEPTH non-empty pulses and their lags
      - 1,500
+     - 1,079
    * - g2 scanners (x8)
      - ``g2_scanner``
      - core_clk
      - one pair update per cycle per bank, retired and dropped counters
      - 8 x 1,300
+     - 8 x 1,266
    * - g2 banks (x8)
      - ``count_bank``
      - core_clk
      - read-modify-write with forwarding on one 512x32 macro
      - 8 x 600
+     - 8 x 1,172
    * - SPI slave
      - ``spi_slave``
      - spi_sck
      - frame shift, command decode, request toggle
      - 600
+     - 631
    * - registers
      - ``regs``
      - core_clk
      - configuration, status, counters, readout, clear, soft resets
      - 2,000
+     - 4,173
    * - memory BIST
      - ``mbist_ctrl``, ``mbist_collar`` (x9)
      - core_clk
      - March C- sequencer and one collar by each macro
      - 1,600
+     - 180
    * - clocks and resets
      - ``clock_reset``
      - all
      - test clock muxes, reset synchronizers, unit clock gates
      - 300
+     - 129
 
 The estimates come to about 29,000 logic cells at G2_DEPTH = 16. The clock
 tree, repair buffers and ties bring that near 32,000 placed cells. The first
 synthesis measured far more, mostly in the front end, and G2_DEPTH was then
-set to 8, the size nearest the plan. The measured counts and the chosen depth
-are recorded in `Values set at first synthesis and RTL freeze`_.
+set to 8, the size nearest the plan. The placed counts are those of the frozen
+RTL's routed layout (run rtl_freeze), 53,452 cells in all with tree, repair
+and hold buffers, each cell assigned to the unit whose registers it serves
+(``make power-breakdown``; 91 trunk buffers and 586 shared cells are in no
+unit). The units far from their estimate are these:
+
+- The loop closes its recurrence in one cycle (second review, case 4), with
+  five candidate errors and a reduction modulo P x T on 45 bits, and meeting
+  the clock costs about 1,900 cells more than the same RTL at 30 ns.
+- The resampler's offset range of [-T, 1,024 T) needs 10 whole and 8
+  fraction quotient bits, in nine pipelined stages that each subtract on
+  45 bits and carry the tag's period and pulse, about 690 cells a stage.
+- The tag receiver holds 16 FIFO entries of 32 bits and their read
+  multiplexer.
+- The register file reads out some forty 32-bit counters, and the occupancy
+  builder keeps eight 32-bit singles counters and 32-bit pulse, late and
+  pending counts.
+- The BIST collars are counted with their banks, about 300 cells each, which
+  leaves the memory BIST line with the sequencer alone.
+
+The measured counts and the chosen depth are also recorded in `Values set at
+first synthesis and RTL freeze`_.
 
 Tag receiver
 ~~~~~~~~~~~~
@@ -551,6 +584,9 @@ Each macro is enabled only in cycles with an access, as given in section
 "Count banks". Its clock pin also sees the edge of the cycle after a read,
 which captures the read data in the same gate's register.
 
+Clock activity is not visible at the ports. The testbench checks that the
+gating changes no result, and the power runs measure the gating itself.
+
 On the converter side, the tag port holds its time lines between tags (see
 *Galah-COR ports and registers*, section "Tag port"), so an empty beat toggles
 only the capture register's clock pins.
@@ -558,26 +594,27 @@ only the capture register's clock pins.
 Floorplan
 ---------
 
-The die is 2,970 by 2,370 um. The core starts 360 um in from the die edge, past
+The die is 2,970 by 2,450 um (7.277 mm2), fixed at RTL freeze (see
+"Utilization" under "Sizes"). The core starts 360 um in from the die edge, past
 the seal ring offset (70 um), the bond pads (70 um), the I/O cells (180 um) and
-40 um for the core ring, and is 2,249.76 by 1,644.30 um on whole sites and
-rows. The south-west 750 by 550 um of the core (750.24 by 551.88 um after
-rounding) is kept clear of cells, macros, wires and straps for the analog front
+40 um for the core ring, and is 2,249.76 by 1,723.68 um on whole sites and
+rows. The south-west third of the core's width by a third of its height,
+749.92 by 574.56 um (750.24 by 574.56 um on whole sites), is kept clear of cells, macros, wires and straps for the analog front
 end of the next revision, which makes the core an L. The width is set by the
 bank rows and the height by the stack of rows below. Core coordinates below
 start at the core's lower-left corner.
 
 ::
 
-   y=1650 +------------------------------------------------------------+
+   y=1724 +------------------------------------------------------------+
           | north strip: tag capture (NW), FIFO, DPLL, resampler,      |
           | occupancy builder, SPI and registers (east end)            |
-   y=1410 |  B3 (R0, pins down)  |  B4 (R0)          |  B5 (R0)        |  row U
-   y=1150 | channel: RMW of B0 to B5, g2 history and scanners (hub)    |  <- core_clk
-   y= 810 |  B0 (MX, pins up)    |  B1 (MX)          |  B2 (MX)        |  row T
-   y= 550 +----------------------+-------------------------------------+
+   y=1434 |  B3 (R0, pins down)  |  B4 (R0)          |  B5 (R0)        |  row U
+   y=1174 | channel: RMW of B0 to B5, g2 history and scanners (hub)    |  <- core_clk
+   y= 837 |  B0 (MX, pins up)    |  B1 (MX)          |  B2 (MX)        |  row T
+   y= 575 +----------------------+-------------------------------------+
           | reserved corner      | south strip: pattern macro and RMW, |
-          | 750 x 550            | RMW of B6 and B7, BIST sequencer,   |
+          | 750 x 575            | RMW of B6 and B7, BIST sequencer,   |
           |                      | test logic                          |
           |                      |  B6 (MX, pins up) |  B7 (MX)        |  row C
    y=   0 +----------------------+-------------------------------------+
@@ -860,10 +897,10 @@ Bank rows. Three 512-word macros with their halos take 3 x 685.49 + 6 x 20 =
 33 um east of B2. Row C holds two of them, 1,451 um, in the 1,499.5 um east of
 the corner. A row is 219.77 + 40 = 259.8 um high with its halos.
 
-Core height. From the south, the reserved corner takes 551.88 um, row T with
-its halos runs from 554.56 to 814.33 um, the channel is 337.5 um between halos
-(340 um before rounding to rows), row U runs to 1,411.57 um, and the north
-strip takes the remaining 232.7 um up to 1,644.30 um. East of the corner, row C
+Core height. From the south, the reserved corner takes 574.56 um, row T with
+its halos runs from 577.24 to 837.01 um, the channel is 337.5 um between halos
+(340 um before rounding to rows), row U runs to 1,434.25 um, and the north
+strip takes the remaining 289.4 um up to 1,723.68 um. East of the corner, row C
 with its upper halo takes 239.8 um, 133.4 um of rows follow, and the pattern
 macro with its halos takes the last 177 um below row T.
 
@@ -913,14 +950,26 @@ end, not G2_DEPTH, decides the channel height. The placement script keeps the
 340 um channel at the chosen depth of 8, where the table's rule alone would
 give 244 um.
 
-Utilization. The L is 3.699 - 0.414 = 3.285 mm2. The nine macros take
-1.301 mm2, and 1.606 mm2 with the parts of their halos that lie inside the
-core, which leaves 1.679 mm2 for standard cells. At the estimated 0.80 mm2 of
-cells this is 48%, and the 52% target allows 0.873 mm2. The outline is fixed at
-52% of the measured cell area at RTL freeze. The first placement (run
-first_placement) measured 0.996 mm2 of cells, 59.4% of the L, with the front
-end at about 19,700 cells against the 7,500 of the unit table. Either the front
-end comes down or the outline grows before the freeze.
+Utilization. The outline is fixed at RTL freeze so that the standard cells of
+the routed layout, fill excluded, take 52% of the L less the macros, their
+halos and the reserved corner. The width is set by the bank rows, so the
+height takes up the difference.
+
+- On the outline before the freeze (core 2,249.76 by 1,644.30 um) the L less
+  macros, halos and corner left 1.680 mm2, and the routed layout of the
+  freeze candidate's RTL held 0.956 mm2 of cells, 56.9% (run
+  power_gating).
+- 52% of the L must then be 0.956 / 0.52 = 1.838 mm2, 0.158 mm2 more.
+- Each micron of core height adds the core width less the corner's third of
+  it, 2,249.76 x 8 / 9 = 2,000 um2 (the corner grows by a third of the
+  height step and the macros stay), so the core needs 79 um more height, 21
+  rows of 3.78 um.
+- The core becomes 2,249.76 by 1,723.68 um, the corner 749.92 by 574.56 um,
+  and the die 2,970 by 2,450 um with 363.4 um above the core. Row T moves up
+  with the corner, and the north strip gains the other 56.7 um.
+
+On the frozen RTL's routed layout (run rtl_freeze) the cells take 0.966 mm2
+of 1.841 mm2, 52.5%.
 
 Throughput, drain time and lossless rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1071,9 +1120,16 @@ marked open have no run yet.
    * - chosen G2_DEPTH
      - 8
      - first_placement (depth note)
+   * - logic cells after synthesis at the chosen depth (pads and macros out)
+     - 40,482, of which 8,404 registers
+     - rtl_freeze
    * - placed cells and longest scan chain at the chosen depth
-     - open
-     -
+     - 53,452 on the routed layout (tree, repair and hold buffers
+       included), chains of 2,094 flops
+     - rtl_freeze
    * - RTL-freeze commit
-     - not yet declared
-     -
+     - eb75361, the last change to ``rtl/``
+     - rtl_freeze
+   * - die and core
+     - die 2,970 by 2,450 um (7,276,500 um2), core 2,249.76 by 1,723.68 um
+     - rtl_freeze, derived under "Utilization"

@@ -8,11 +8,11 @@ set only [expr {[info exists ::env(ONLY_CHECKS)] ? $::env(ONLY_CHECKS) : $checks
 set skipped [expr {[info exists ::env(SKIP_CHECKS)] ? $::env(SKIP_CHECKS) : {}}]
 
 # TARGETS
-# The tolerance covers the buffers that placement and repair add and remove
-# around the outline's 52%.
-set utilization_target 52.0
+# The outline gives the routed layout's cells 52%. A placed layout is held to
+# the share that leaves room for the tree, hold and repair buffers still to
+# come (UTILIZATION_TARGET). The tolerance covers their spread.
+set utilization_target [expr {[info exists ::env(UTILIZATION_TARGET)] ? $::env(UTILIZATION_TARGET) : 52.0}]
 set utilization_tolerance 3.0
-set corner_size_um {750.0 550.0}
 set halo_um 20.0
 set chain_count 4
 
@@ -86,9 +86,27 @@ set block [ord::get_db_block]
 set die [box [$block getDieArea]]
 set core [box [$block getCoreArea]]
 lassign $core core_x0 core_y0 core_x1 core_y1
+# The reserved corner comes from the flow settings. It must cover a third of
+# the core's width by a third of its height, which the corner check holds.
+proc settings_value {name} {
+  global settings_file
+  set rule "print-value:\n\t@echo \$($name)\n"
+  if {![file readable $settings_file]
+      || [catch {exec make --no-print-directory -s -f $settings_file -f - print-value << $rule} value]} {
+    return ""
+  }
+  return $value
+}
+set corner_size_um [settings_value RESERVED_CORNER]
+set corner_missing [expr {[llength $corner_size_um] != 2}]
+if {$corner_missing} {
+  set corner_size_um {0 0}
+}
 set corner [list $core_x0 $core_y0 \
   [expr {$core_x0 + [ord::microns_to_dbu [lindex $corner_size_um 0]]}] \
   [expr {$core_y0 + [ord::microns_to_dbu [lindex $corner_size_um 1]]}]]
+set corner_third [expr {[lindex $corner 2] - $core_x0 >= ($core_x1 - $core_x0) / 3 - 1
+                        && [lindex $corner 3] - $core_y0 >= ($core_y1 - $core_y0) / 3 - 1}]
 set halo [ord::microns_to_dbu $halo_um]
 proc um2 {area} { expr {$area / double([ord::microns_to_dbu 1.0]) ** 2} }
 
@@ -138,8 +156,13 @@ proc check_utilization {} {
 # RESERVED CORNER
 # No cell, macro, signal wire or strap may enter the corner.
 proc check_corner {} {
-  global block corner cells macros
+  global block corner cells macros corner_third corner_missing
   set found {}
+  if {$corner_missing} {
+    lappend found "no RESERVED_CORNER of two figures in the flow settings"
+  } elseif {!$corner_third} {
+    lappend found "the reserved corner is less than a third of the core's width and height"
+  }
   foreach inst [concat $cells $macros] {
     if {[overlap [box [$inst getBBox]] $corner]} {
       lappend found "instance [$inst getName]"
@@ -346,6 +369,11 @@ proc is_flop {master} {
   string match sg13g2_*df* [$master getName]
 }
 
+# The hold cell ahead of each scan_out pad passes the chain in test mode.
+proc is_output_hold {inst} {
+  regexp {^u_core\.g_scan_out\\?\[\d\\?\]\.u_hold\.u_cell$} [$inst getName]
+}
+
 proc is_repeater {master} {
   expr {[regexp {^sg13g2_(buf|inv|dlygate|dll|dlh)} [$master getName]]}
 }
@@ -369,7 +397,7 @@ proc next_stops {net} {
         lappend stops $inst
       } elseif {[string match u_pad_scan_out_* [$inst getName]] && $pin eq "c2p"} {
         lappend stops $inst
-      } elseif {[is_repeater $master]} {
+      } elseif {[is_repeater $master] || ([is_output_hold $inst] && $pin eq "A")} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal]} { lappend nets [$out getNet] }
         }

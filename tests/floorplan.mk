@@ -7,8 +7,12 @@ ROUTED_DEF ?= $(FLOW_RESULTS)/6_final.def
 .PHONY: check-floorplan check-floorplan-cases check-routed-layers
 
 # FLOORPLAN AND SCAN TARGETS
+# The tree, hold and repair buffers added 8.8% to the placed cell area on the
+# frozen RTL (run rtl_freeze), so 52% after routing is 48% after placement.
+PLACED_UTILIZATION_TARGET := 48.0
+
 check-floorplan:
-	FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOW_SETTINGS=$(FLOORPLAN_SETTINGS) $(FLOORPLAN_CHECK)
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) FLOW_SETTINGS=$(FLOORPLAN_SETTINGS) UTILIZATION_TARGET=$(PLACED_UTILIZATION_TARGET) $(FLOORPLAN_CHECK)
 
 # ROUTED LAYOUT
 # Signal and clock wiring of the final layout, which the placed design does

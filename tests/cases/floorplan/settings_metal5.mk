@@ -1,2 +1,3 @@
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export RESERVED_CORNER = 750 550

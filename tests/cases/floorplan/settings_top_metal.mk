@@ -1,1 +1,2 @@
 export MAX_ROUTING_LAYER = TopMetal1
+export RESERVED_CORNER = 750 550
