@@ -115,6 +115,16 @@ to = ["*u_spi_slave.armed*"]
 modes = ["func", "bist"]
 reason = "rst_n clears the SPI frame armed flag directly, so the rest of a frame cut by rst_n is ignored; the flag is set only by the fall of spi_cs_n, which the specification holds at least 5 ns after rst_n rises, and the bench pulses rst_n mid-frame"
 
+# The SPI frame logic is held in reset while rst_n is low, the select is high
+# or the frame is not armed. rst_n clears the armed flag, so after rst_n the
+# frame leaves reset only with the next fall of spi_cs_n, which is timed.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["*u_spi_slave.bit_index*", "*u_spi_slave.frame_read*", "*u_spi_slave.frame_write*", "*u_spi_slave.miso_inverted*", "*u_spi_slave.phase*", "*u_spi_slave.shift_in*", "*u_spi_slave.shift_out*", "*u_spi_slave.u_status_sync.*", "*u_spi_slave.word_address*"]
+modes = ["func", "bist"]
+reason = "the SPI frame logic resets asynchronously with no release synchronizer, because spi_sck runs only inside frames; rst_n clears the frame-armed flag, so the frame leaves reset only at the next fall of spi_cs_n, ahead of the first spi_sck edge, and the select's recovery to that edge is timed within its 18 ns input budget (design review DR-2)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
