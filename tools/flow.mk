@@ -3,6 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS := 8
 FLOW_BUILD ?= build/flow
 FLOW_SDC ?= constraints/galah_func.sdc
+FLOW_MODE_SDCS ?= constraints/galah_shift.sdc constraints/galah_bist.sdc
 FLOW_RUN ?=
 SYNTH_TOP ?= galah_chip
 SYNTH_SOURCES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -19,13 +20,14 @@ OPENROAD := $(shell command -v openroad)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
-  SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) SDC_FILE=$(abspath $(FLOW_SDC))
+  SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) SDC_FILE=$(abspath $(FLOW_SDC)) \
+  MODE_SDC_FILES="$(abspath $(FLOW_MODE_SDCS))"
 
 # The flow's own variables give the libraries, so synthesis reads exactly what the layout reads.
 flow_variable = $(patsubst $(1):%,%,$(filter-out $(1):,$(shell $(ORFS) print-$(1) 2>/dev/null)))
 
 FORCE:
-.PHONY: FORCE synth floorplan place cts grt route final gds gds-density flow-picture flow-picture-routed flow-report flow-timing flow-clean
+.PHONY: FORCE synth floorplan place cts grt route eco final gds gds-density flow-picture flow-picture-routed flow-report flow-timing flow-clean
 
 # A stage runs again only when the digest of its inputs changes: the stamp is
 # rewritten only then, and make compares the stamp's age with the stage's database.
@@ -70,7 +72,7 @@ $(eval $(call flow_stage,2_1_floorplan,$(FLOW_RESULTS)/1_synth.odb,flow/pads.tcl
 $(eval $(call flow_stage,2_2_floorplan_macro,$(FLOW_RESULTS)/2_1_floorplan.odb,flow/keepout.tcl flow/macros.tcl flow/corner.tcl,do-2_2_floorplan_macro))
 $(eval $(call flow_stage,2_3_floorplan_tapcell,$(FLOW_RESULTS)/2_2_floorplan_macro.odb,,do-2_3_floorplan_tapcell))
 $(eval $(call flow_stage,2_4_floorplan_pdn,$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb,flow/pdn.tcl flow/pad_feeds.tcl flow/corner.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call flow_stage,3_1_place_gp_skip_io,$(FLOW_RESULTS)/2_4_floorplan_pdn.odb,flow/regions.tcl flow/scan_stitch.tcl,do-3_1_place_gp_skip_io))
+$(eval $(call flow_stage,3_1_place_gp_skip_io,$(FLOW_RESULTS)/2_4_floorplan_pdn.odb,flow/regions.tcl flow/scan_stitch.tcl flow/place_scan.tcl,do-3_1_place_gp_skip_io))
 $(eval $(call flow_stage,3_2_place_iop,$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb,,do-3_2_place_iop))
 $(eval $(call flow_stage,3_3_place_gp,$(FLOW_RESULTS)/3_2_place_iop.odb,,do-3_3_place_gp))
 $(eval $(call flow_stage,3_4_place_resized,$(FLOW_RESULTS)/3_3_place_gp.odb,,do-3_4_place_resized))
@@ -91,15 +93,24 @@ CTS_OPTIONS = -sink_clustering_enable -repair_clock_nets \
   -max_skew $(CTS_MAX_SKEW)
 ROUTE_SETTINGS := flow/route.mk
 
-$(eval $(call flow_stage,4_1_cts,$(FLOW_RESULTS)/3_5_place_dp.odb,$(ROUTE_SETTINGS) flow/clock_root.tcl flow/clock_tree.tcl,do-4_1_cts do-4_cts 'CTS_ARGS=$$(CTS_OPTIONS)',$(CTS_MAX_SKEW)))
+$(eval $(call flow_stage,4_1_cts,$(FLOW_RESULTS)/3_5_place_dp.odb,$(ROUTE_SETTINGS) flow/clock_root.tcl flow/clock_tree.tcl flow/modes.tcl $(FLOW_MODE_SDCS),do-4_1_cts do-4_cts 'CTS_ARGS=$$(CTS_OPTIONS)',$(CTS_MAX_SKEW)))
 $(eval $(call flow_stage,5_1_grt,$(FLOW_RESULTS)/4_1_cts.odb,$(ROUTE_SETTINGS) flow/fastroute.tcl flow/row_capacity.tcl,do-5_1_grt))
 $(eval $(call flow_stage,5_2_route,$(FLOW_RESULTS)/5_1_grt.odb,$(ROUTE_SETTINGS),do-5_2_route))
 $(eval $(call flow_stage,5_3_fillcell,$(FLOW_RESULTS)/5_2_route.odb,$(ROUTE_SETTINGS),do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call flow_stage,6_final,$(FLOW_RESULTS)/5_3_fillcell.odb,$(ROUTE_SETTINGS) tools/final_extract.tcl,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report PRE_FINAL_REPORT_TCL=$(abspath tools/final_extract.tcl)))
+
+# ECO
+# flow/eco.tcl repairs the routed layout on extracted parasitics in every mode
+# and writes it as the filled database that the final report reads, in place
+# of the flow's own density fill.
+ECO_INPUTS := flow/eco.tcl flow/modes.tcl flow/fastroute.tcl flow/row_capacity.tcl scripts/extract_parasitics.tcl $(FLOW_MODE_SDCS)
+
+$(eval $(call flow_stage,6_1_fill,$(FLOW_RESULTS)/5_3_fillcell.odb,$(ROUTE_SETTINGS) $(ECO_INPUTS),RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_1_eco run))
+$(eval $(call flow_stage,6_final,$(FLOW_RESULTS)/6_1_fill.odb,$(ROUTE_SETTINGS) tools/final_extract.tcl,do-6_final.sdc do-6_report PRE_FINAL_REPORT_TCL=$(abspath tools/final_extract.tcl)))
 
 cts: $(FLOW_RESULTS)/4_1_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_3_fillcell.odb
+eco: $(FLOW_RESULTS)/6_1_fill.odb
 final: $(FLOW_RESULTS)/6_final.odb
 
 # GDS
@@ -118,10 +129,13 @@ $(FLOW_RESULTS)/6_1_merged.gds: $(FLOW_RESULTS)/6_final.odb
 	@grep -q "No orphan cells" $(FLOW_LOGS)/6_1_merge.log
 	@! grep -q "^\[ERROR\]" $(FLOW_LOGS)/6_1_merge.log
 
+# sealring.py hands its width to the ring's Y extent and its height to X, so
+# the die's height goes in as width. Given the other way round on this die,
+# the ring crossed the core at x = 2336 um.
 $(GDS_STEPS)/sealed.gds: $(FLOW_RESULTS)/6_1_merged.gds
 	@mkdir -p $(dir $@)
 	die="$(call flow_variable,DIE_AREA)"; set -- $$die; \
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$3 -rd height=$$4 \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$4 -rd height=$$3 \
 	  -rd input=$< -rd output=$@ > $(GDS_STEPS)/sealed.log 2>&1
 
 $(GDS_STEPS)/keepout.gds: $(GDS_STEPS)/sealed.gds flow/fill_keepout.py
