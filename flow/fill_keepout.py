@@ -7,7 +7,6 @@
 # as they are, with the seal ring that bounds the fill.
 import klayout.db as db
 
-EDGE_SEAL = (39, 0)
 DEVICES = [1, 5]  # Activ, GatPoly
 METALS = [8, 10, 30, 50, 67, 126, 134]  # Metal1 to Metal5, TopMetal1, TopMetal2
 PIN = 2
@@ -52,15 +51,29 @@ for cell in layout.each_cell():
     if cell.name.startswith("VIA_"):
         wiring.append(cell.cell_index())
 if seal is None:
-    raise SystemExit("no seal ring in " + input)
+    raise RuntimeError("no seal ring in " + input)
+
+# A ring drawn across the chip would pass unseen into the fill and the decks
+chip = db.Box()
+for instance in top.each_inst():
+    if instance.cell.name.startswith("sealring"):
+        continue
+    chip += instance.bbox()
+if seal.bbox() + chip != seal.bbox():
+    raise RuntimeError(f"seal ring {seal.bbox()} does not enclose the chip {chip}")
 
 result = db.Layout()
 result.dbu = layout.dbu
 result_top = result.create_cell(top.name)
 
-seal_layer = layout.find_layer(*EDGE_SEAL)
-seal_shapes = db.Region(seal.cell.begin_shapes_rec(seal_layer)).transformed(seal.cplx_trans)
-result_top.shapes(result.layer(*EDGE_SEAL)).insert(seal_shapes)
+# Every layer of the ring, not only EdgeSeal, so that the fill keeps its
+# spacing to the ring's Activ, pSD and metals
+for index in layout.layer_indexes():
+    shapes = db.Region(seal.cell.begin_shapes_rec(index))
+    if shapes.is_empty():
+        continue
+    info = layout.get_info(index)
+    result_top.shapes(result.layer(info.layer, info.datatype)).insert(shapes.transformed(seal.cplx_trans))
 
 for number in METALS:
     drawn = db.Region()
