@@ -76,9 +76,9 @@ set_false_path -hold -from [get_ports rst_n]
 # STATUS OUTPUTS
 # The host samples lock and irq asynchronously, so no edge of its own exists to
 # time them against. They are held to settle at the pins within one core
-# cycle of their registers' edge, which keeps every level change whole before
-# the next one. The scan outputs are held low outside test mode and are timed
-# in shift mode only, against the tester's strobe.
+# cycle of the clock's edge at the pad, which keeps every level change whole
+# before the next one. The scan outputs are held low outside test mode and are
+# timed in shift mode only, against the tester's strobe.
 set_output_delay -clock core_clk -max 0.0 [get_ports {lock irq}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {lock irq}]
 

@@ -25,10 +25,11 @@ puts "Clock nets given a buffer after their pad: $mended"
 
 # TIMING ON THE TREE
 # Port delays count from the mean arrival at the registers, so the
-# constraints are read again with the tree in place before any repair. The
-# stage's own repair is turned off for this reason.
+# constraints are read again with the tree in place before any repair, and
+# replace those that the stage loaded. The stage's own repair is turned off
+# for this reason.
 set ::clock_tree_built 1
-source $::env(CONSTRAINTS_SDC)
+read_sdc -mode func $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 
 puts "Before repair"
@@ -40,10 +41,26 @@ report_tns -digits 3
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# HOLD IN EVERY MODE
+# The scan inputs meet the tree late and the BIST ports of the macros are
+# reached by other paths than in functional use, so hold is repaired once
+# more with shift and BIST mode timed beside the functional mode.
+source [file join [file dirname [info script]] modes.tcl]
+read_test_modes
+estimate_parasitics -placement
+
+puts "Before hold repair in every mode"
+report_mode_slack
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
 estimate_parasitics -placement
 
 puts "After repair"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+report_mode_slack
 report_tns -digits 3
 report_clock_skew
+
+# The stage writes the constraints of the mode of commands.
+set_mode func

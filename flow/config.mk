@@ -48,7 +48,8 @@ export POST_PDN_TCL = $(FLOW_DIR)/pad_feeds.tcl
 # higher target keeps more of each unit in its own strip.
 export PLACE_DENSITY = 0.72
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/regions.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_scan.tcl
+export CONSTRAINTS_SDC = $(SDC_FILE)
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 export TNS_END_PERCENT = 100
 

@@ -1,13 +1,14 @@
 # CLOCK TREE
 # The cells' fanout limit of 8 binds the tree as well, so no leaf cluster may
 # hold more sinks. Timing repair waits for the constraints to be read again on
-# the built tree (CONSTRAINTS_SDC, since the stage drops SDC_FILE).
+# the built tree (CONSTRAINTS_SDC, since the stage drops SDC_FILE), and hold
+# is then repaired in the test modes as well.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_root.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
-export CONSTRAINTS_SDC = $(SDC_FILE)
+export MODE_SDC_FILES ?= $(PROJECT_DIR)/constraints/galah_shift.sdc $(PROJECT_DIR)/constraints/galah_bist.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
 # GLOBAL ROUTING
