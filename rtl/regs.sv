@@ -746,8 +746,10 @@ module regs
   // Saturation is detected one register stage behind the counters to keep
   // the 600-input reduction out of the counters' own paths. The memories
   // report a bin that an update left at 2^32 - 1 as a registered event, and
-  // the occupancy builder its own counters as one registered flag. The status
-  // registers are clocked only in cycles in which one of them changes.
+  // the occupancy builder its own counters as one registered flag. These
+  // registers run on every cycle, since a gate on their changes would put the
+  // reduction back on a path into its enable. The other status registers are
+  // clocked only in cycles in which one of them changes.
   always_comb begin
     full_next[0] = &invalid_tags;
     full_next[1] = &overflow_tags;
@@ -764,9 +766,7 @@ module regs
                       & ~(FLAGS'(1) << FLAG_REQ_IN_RESET);
   assign irq_next = |(flags_all & irq_enable);
 
-  assign status_clock_enable = full_next != counter_full
-                               || saturated_next != saturated
-                               || locked != locked_q
+  assign status_clock_enable = locked != locked_q
                                || bist_done != bist_done_q
                                || flags_next != flags
                                || locked_q != lock
@@ -779,18 +779,24 @@ module regs
     .gated_clk(status_clk)
   );
 
-  always_ff @(posedge status_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       counter_full <= '0;
       saturated <= 1'b0;
+    end else begin
+      counter_full <= full_next;
+      saturated <= saturated_next;
+    end
+  end
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
       locked_q <= 1'b0;
       bist_done_q <= 1'b0;
       flags <= '0;
       lock <= 1'b0;
       irq <= 1'b0;
     end else begin
-      counter_full <= full_next;
-      saturated <= saturated_next;
       locked_q <= locked;
       bist_done_q <= bist_done;
       flags <= flags_next;
