@@ -97,6 +97,12 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10000
 
+# The lock and irq output registers hang on their clock gate's output, ahead
+# of the balanced leaves, because their 10 pF pads take 4.6 ns of the cycle.
+[[timing.offset]]
+name = ["u_core.u_regs.lock$*", "u_core.u_regs.irq$*"]
+reason = "the status output registers are clocked from the register file's status gate directly, about 1 ns before the tree's leaves, so that lock and irq settle at their pads within one core cycle of the clock's edge at the pad"
+
 # OUTPUT PADS
 # Every output drives a 10 pF board load, which is within the pads' delay
 # tables but over their Liberty capacitance limit.
