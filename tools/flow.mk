@@ -85,8 +85,10 @@ place: $(FLOW_RESULTS)/3_5_place_dp.odb
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it, and
 # CTS_ARGS replaces the flow's own options, so the cluster size and buffer
 # distance of flow/route.mk are repeated here. The final report's extraction
-# accepts the pads' abutted bond pads (tools/final_extract.tcl).
-CTS_MAX_SKEW := 0.3
+# accepts the pads' abutted bond pads (tools/final_extract.tcl). With a bound
+# of 0.3 ns the routed tree spread 0.312 ns at the slow corner, over the
+# specification's 0.3 ns, so the builder gets 0.25 ns.
+CTS_MAX_SKEW := 0.25
 CTS_OPTIONS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $(call flow_variable,CTS_CLUSTER_SIZE) \
   -distance_between_buffers $(call flow_variable,CTS_BUF_DISTANCE) \
