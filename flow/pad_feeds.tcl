@@ -231,6 +231,31 @@ foreach inst [$block getInsts] {
     utl::error FLW 612 "No room for the feed of [$inst getName] beside the [$net getName] grid"
   }
 
+  # A leg that stops short of a shape of its own net, closer than the layer's
+  # spacing, would leave a notch: it is taken on to meet that shape.
+  set leg_spacing [ord::microns_to_dbu 2.0]
+  set leg_a [expr {min($gap_start, $line_far)}]
+  set leg_b [expr {max($gap_start, $line_far)}]
+  foreach shape [dict get $supply_boxes [$net getName]] {
+    lassign $shape layer x0 y0 x1 y1
+    if {$layer ne $leg_layer} {
+      continue
+    }
+    if {$horizontal_edge} {
+      lassign [list $x0 $x1 $y0 $y1] along0 along1 across0 across1
+    } else {
+      lassign [list $y0 $y1 $x0 $x1] along0 along1 across0 across1
+    }
+    if {$across1 <= $leg_a || $across0 >= $leg_b} {
+      continue
+    }
+    if {$along0 > $high && $along0 - $high < $leg_spacing} {
+      set high $along0
+    } elseif {$along1 < $low && $low - $along1 < $leg_spacing} {
+      set low $along1
+    }
+  }
+
   set swire [odb::dbSWire_create $net ROUTED]
   if {$pad_layer eq $leg_layer} {
     add_box $swire $leg_layer [{*}$to_box $horizontal_edge $low $high $band_start $line_far]
