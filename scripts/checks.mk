@@ -151,6 +151,7 @@ checks-cases:
 	      gating) output=$$(CHECKS_TOP=gating_case CHECKS_NETLIST=$(CHECKS_CASES)/gating/$$input \
 	        CHECKS_LIBERTY="$(CHECKS_LIBERTY_typ)" sta -no_init -no_splash -threads 1 -exit scripts/gating_fraction.tcl 2>&1);; \
 	      utilization) output=$$(FLOORPLAN_DEF=tests/cases/floorplan/$$input ONLY_CHECKS=utilization \
+	        FLOW_SETTINGS=tests/cases/floorplan/settings_metal5.mk \
 	        openroad -no_init -threads 1 -exit scripts/check_floorplan.tcl 2>&1);; \
 	      clock) output=$$(CHECKS_MODE=case CHECKS_CORNER=slow CHECKS_LIBERTY="$(CHECKS_LIBERTY_slow)" \
 	        CHECKS_LEFS="$(CHECKS_LEFS)" CHECKS_DEF=$(CHECKS_CASES)/clock/$${input%%:*} \
