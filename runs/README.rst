@@ -17,6 +17,17 @@ bank_gates         GDS, seal ring,      +0.07     -13.8      +0.04    1,648 (eve
                    fill                                                 with free tracks)
 first_signoff      sign-off on          -0.608    not run    -0.478   as bank_gates         see      952,638 um2, 56.7% of the L
                    bank_gates                                                                   record
+routing_pins       GDS, one pin per     -3.07     not read   not      not read              0        56.3% of the L
+                   port                                      read
+drc_lvs            GDS of bank_gates    +0.07     -13.8      +0.04    1,648                 0        952,638 um2, 56.7% of the L
+                   rebuilt
+timing_closure     GDS with ECO         +0.302    not read   +0.101   not read              0        not read
+power_gating       final database       -3.31     -25.7      not      4,097 before the      0        955,779 um2, 56.9% of the L
+                                                             read     last reroute
+rtl_freeze         GDS on the fixed     -2.773    -15.3      -0.773   38 before the last    not run  966,344 um2, 52.5% of the L
+                   outline                                            reroute
+closing            sign-off on the      -0.079    -0.149     +0.110   not read              0        964,557 um2, 52.4% of the L
+                   final GDS
 =================  ===================  ========  =========  =======  ====================  =======  ===========================
 
 For ``first_route`` the WNS is between registers at the slow corner, the TNS
@@ -38,3 +49,17 @@ For ``first_signoff`` the figures are the sign-off command's on the
 mode: the WNS is ``scan_out`` against its output budget (register to register
 -0.572 ns) and the hold figure is shift mode's ``scan_in``. The decks ran on
 the earlier layout of RTL 9da08f6; the record gives their results.
+
+For ``routing_pins`` the WNS is the flow's final report on ``scan_out[1]``,
+before the test outputs left functional timing. ``drc_lvs`` rebuilt only the
+GDS of ``bank_gates``, with the seal ring turned right and the second metal
+fill: 0 DRC markers and LVS clean. ``timing_closure`` is the sign-off
+command's figure on the layout ``pd_close2`` (RTL fe44def) between registers;
+its output budget on ``scan_out``, ``lock`` and ``irq`` still missed there.
+
+For ``power_gating`` and ``rtl_freeze`` the WNS and TNS are the flow's final
+report (``power_gating``) and the sign-off command at the slow corner
+(``rtl_freeze``, a path into the status group's clock gate, see
+``status_path``); their hold figure is shift mode's ``scan_in``, before hold
+was repaired in every mode. The ``closing`` row is the sign-off command's run
+on the final layout, with the ECO stage; its record gives every check.
