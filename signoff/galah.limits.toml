@@ -81,6 +81,13 @@ output_ns = [0.0, 16.0]
 load_ff = 10000
 against = "pin"
 
+# OUTLINE
+# Fixed at RTL freeze: the die whose L, less macros, halos and the reserved
+# corner, gives the frozen design's cells 52% utilization (2,970 x 2,450 um).
+[[goal]]
+figure = "die_area_um2"
+max = 7276500
+
 # THROUGHPUT
 [[goal]]
 figure = "bench_g2_peak_updates_per_cycle"
