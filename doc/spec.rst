@@ -143,7 +143,10 @@ A tag is ``{channel[3:0], time_ps[27:0]}``, at most one per beat of the 100 MHz
 port. The capture registers sit in one cluster by the ``tag_clk`` pad. Channel
 15 marks an empty beat and is not written into the FIFO. Any other beat is
 written, and the read side counts channels 9 to 14 as invalid and drops them.
-The read side takes one entry per cycle and never stalls. With 115 MHz against
+The read side takes one entry per cycle and never stalls. Only its
+synchronizer stages clock in every cycle. The read pointer, the output register
+and the entry storage clock only while the synchronized write pointer differs
+from the read pointer, and each entry is written through its own enable. With 115 MHz against
 100 MHz the FIFO cannot fill in normal operation. A high-water mark and an
 overflow counter are kept all the same. Overflow events are counted in a 4-bit
 Gray code on the write side and summed in the core domain, which keeps the
@@ -168,8 +171,9 @@ unlock threshold.
 The loop is a pipeline of five cycles from a sync leaving the FIFO to its
 corrected grid (the limit is six). Its first three stages divide the raw gap
 since the previous sync by the sync period P x T, which is kept in a register
-beside T, and prepare three candidate errors (one interval fewer, as counted,
-one more) with their range tests. They carry no loop state. Only the fourth
+beside T and always equals P times T to the last fraction bit, and prepare
+three candidate errors (one interval fewer, as counted, one more) with their
+range tests. They carry no loop state. Only the fourth
 stage closes the loop: it adds the residual of the previous sync to the
 candidates, picks the one in [-P x T/2, P x T/2), applies both gains and
 writes the new state in one cycle. The fifth registers the grid. A sync that
@@ -190,8 +194,9 @@ fixed 1,024 pulses.
 Resampler and occupancy builder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The resampler places each tag, sync tags included, by its time against the grid
-of its sync interval, in a pipelined divider at one tag per cycle. The signed
+The resampler places each tag, sync tags included, against the grid of its sync
+interval. Detector tags are placed by their time in a pipelined divider at one
+tag per cycle. The signed
 offset covers [-T, 1,024 T), which is 16 sync intervals at P = 64. A tag in a
 gap of up to 15 intervals, the most the loop resolves, therefore lands in its
 right pulse at every prescale, and so does a detector tag just before an early
@@ -200,6 +205,20 @@ before the loop has a period, is counted as late. The quotient gives the pulse
 offset and the first 8 fraction bits give the phase. The phase gate passes a
 detector tag when gate_lo <= phase <= gate_hi, and wraps when gate_lo >
 gate_hi.
+
+A sync needs no division, because the loop has already measured it. A sync that
+the loop takes as a correction one interval after the previous one, with an
+error e in [-T, T), lies P pulses after the previous grid's first pulse, less
+one when e is negative, and that is exactly the divider's result, since the
+sync period is held at exactly P x T. The loop hands that pulse index to the
+resampler, and the sync passes as a narrow marker (valid, sync and the pulse
+index) in order with the detector tags, so the divider's wide stages clock
+only for detector tags. When no detector tag is ahead of it, the marker need
+not wait for the divider's latency. Every other sync (one that sets the phase
+or the period, one after lost syncs, or one with an error of T or more) is
+placed by the divider as before, with its time taken from the loop. Either way
+a sync lands in the pulse that the divider gives it against the grid of the
+interval before it.
 
 The occupancy builder ORs passing hits into the word of their pulse and
 accounts for the pulses in order. Pulse k is complete once a later tag is
