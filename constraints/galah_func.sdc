@@ -74,13 +74,15 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # STATUS OUTPUTS
-# The host samples lock and irq asynchronously, so no edge of its own exists to
-# time them against. They are held to settle at the pins within one core
-# cycle of the clock's edge at the pad, which keeps every level change whole
-# before the next one. The scan outputs are held low outside test mode and are
-# timed in shift mode only, against the tester's strobe.
-set_output_delay -clock core_clk -max 0.0 [get_ports {lock irq}]
-set_output_delay -clock core_clk -min 0.0 [get_ports {lock irq}]
+# The host samples lock and irq asynchronously, so no clock edge outside the
+# chip times them. Each pin is driven by a register with no logic after it, so
+# a level keeps its whole width through any fixed delay, and only the delay from
+# the register to the pin is bounded, at the 8 ns that the interface states.
+set_max_delay 8.0 -ignore_clock_latency -from [get_cells {*u_regs?lock$* *u_regs?irq$*}] -to [get_ports {lock irq}]
+set_false_path -hold -to [get_ports {lock irq}]
+
+# The scan outputs are held low outside test mode and are timed in shift mode
+# only, against the tester's strobe.
 
 # TAG TO CORE CROSSINGS
 # The FIFO write pointer and the overflow count cross in Gray code into

@@ -96,9 +96,12 @@ carry the outputs of the four scan chains in test mode and are held low
 whenever ``test_mode`` is low, in functional use and during BIST. They settle
 low within one ``core_clk`` cycle after ``test_mode`` falls. ``spi_miso`` is
 held low in test mode. The pad placement per edge and the supply pads are given
-in *Galah-COR specification*, section "Pads". ``lock`` and ``irq`` are register
-outputs that the host samples asynchronously. Each reaches its pad within 8 ns of the ``core_clk`` edge that
-changes it, so a level settles before it can change again. ``lock`` follows the
+in *Galah-COR specification*, section "Pads". ``lock`` and ``irq`` are levels that
+the host samples asynchronously. Each pin is driven by a register with no logic
+after it, so a level keeps its whole width at the pin. A host may rely on each
+pin settling within 8.0 ns after its register changes into a 10 pF load, which
+is less than one ``core_clk`` period, so a level settles before it can change
+again. ``lock`` follows the
 loop's lock state two core cycles late.
 
 Tag port

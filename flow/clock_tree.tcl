@@ -23,27 +23,6 @@ foreach net [$block getNets] {
 }
 puts "Clock nets given a buffer after their pad: $mended"
 
-# EARLY STATUS OUTPUTS
-# lock and irq settle at their pads within one core cycle of the clock's edge
-# at the pad, and their 10 pF pads take 4.6 ns of it. Their registers are
-# therefore taken off the leaves of their gated tree and hung on the gate's
-# own output, about 1 ns earlier. The rest of the register file's status
-# group stays on the balanced tree.
-foreach name {u_core.u_regs.lock u_core.u_regs.irq} {
-  set register [$block findInst "$name\$_DFF_PN0_"]
-  if {$register eq "NULL"} {
-    utl::error FLW 661 "No output register $name"
-  }
-  set gate [$block findInst u_core.u_regs.u_status_gate.u_cell]
-  if {$gate eq "NULL"} {
-    utl::error FLW 662 "No status group clock gate"
-  }
-  set clock_pin [$register findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect [[$gate findITerm GCLK] getNet]
-}
-puts "Status output registers moved to the status gate's output: 2"
-
 # TIMING ON THE TREE
 # Port delays count from the mean arrival at the registers, so the
 # constraints are read again with the tree in place before any repair, and

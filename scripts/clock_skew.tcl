@@ -7,10 +7,6 @@
 set skew_percent 2.0
 set skew_floor_ns 0.300
 
-# The lock and irq output registers are clocked ahead of the tree's leaves for
-# pin timing (the sign-off configuration lists them as clocked apart). Their
-# arrivals are written out but kept out of the spread.
-set clocked_apart {u_core.u_regs.lock$* u_core.u_regs.irq$*}
 set mode $::env(CHECKS_MODE)
 set corner $::env(CHECKS_CORNER)
 set rows_file $::env(CHECKS_ROWS)
@@ -153,16 +149,7 @@ foreach clock_object [all_clocks] {
       fail "$clock has no arrival at [get_full_name $sink]"
       continue
     }
-    set apart 0
-    foreach pattern $clocked_apart {
-      if {[string match $pattern [get_full_name [$sink instance]]]} {
-        set apart 1
-      }
-    }
     puts $arrivals [format "%s %s %s %.4f %s" $clock $mode $corner $arrival [get_full_name $sink]]
-    if {$apart} {
-      continue
-    }
     lappend times $arrival
     if {[string match RM_* [[[$sink instance] liberty_cell] name]]} {
       lappend macro_times $arrival

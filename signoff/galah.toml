@@ -73,19 +73,10 @@ period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
 # PORTS
-# lock and irq settle within one core cycle in functional use. The scan
+# lock and irq are levels that the host samples asynchronously, bounded from
+# their registers to the pins instead of timed against a clock. The scan
 # outputs are held low outside test mode, and the tester drives and strobes
 # every data pin in shift mode.
-[[timing.port]]
-name = "lock"
-modes = ["func", "bist"]
-output_ns = [0.0, 0.0]
-
-[[timing.port]]
-name = "irq"
-modes = ["func", "bist"]
-output_ns = [0.0, 0.0]
-
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -96,12 +87,6 @@ output_ns = [0.0, 10.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10000
-
-# The lock and irq output registers hang on their clock gate's output, ahead
-# of the balanced leaves, because their 10 pF pads take 4.6 ns of the cycle.
-[[timing.offset]]
-name = ["u_core.u_regs.lock$*", "u_core.u_regs.irq$*"]
-reason = "the status output registers are clocked from the register file's status gate directly, about 1 ns before the tree's leaves, so that lock and irq settle at their pads within one core cycle of the clock's edge at the pad"
 
 # OUTPUT PADS
 # Every output drives a 10 pF board load, which is within the pads' delay
