@@ -67,6 +67,16 @@ class Dpll:
         return self.period is not None
 
     def sync(self, time_ps):
+        # A sync is placed against the grid of the interval before it. The sync
+        # that gives the loop its period has no such grid and lands in the
+        # first pulse of its own.
+        placed = self.place(time_ps, detector=False)
+        self._update(time_ps)
+        if placed is None:
+            placed = self.place(time_ps, detector=False)
+        return placed
+
+    def _update(self, time_ps):
         now = (time_ps << FRACTION_BITS) % TIME_MODULUS
 
         # seeding after reset or unlock
@@ -119,15 +129,15 @@ class Dpll:
                 self.seeded = 0
                 self.lock_events.append(('lost', self.interval))
 
-    def place(self, time_ps):
-        # The offset is not limited here. The hardware covers [-T, 2P x T),
-        # so after two or more lost syncs in a row it must step its grid on
-        # by whole intervals of the current period to place a tag the same way.
+    def place(self, time_ps, detector=True):
+        # The offset is not limited here. Detector tags that lie past two sync
+        # intervals are counted, and syncs are not, because a sync after lost
+        # syncs always lies that far from the grid before it.
         if not self.has_grid:
             return None
         offset = to_signed((time_ps << FRACTION_BITS) - self.origin, TIME_MODULUS)
         span = self.prescale * self.period
-        if offset < -self.period or offset >= 2 * span:
+        if detector and (offset < -self.period or offset >= 2 * span):
             self.outside_range += 1
         base = self.interval * self.prescale
         quotient = offset // self.period
@@ -420,8 +430,9 @@ class Chip:
                 placed = (int(placements[index]), 0)
             else:
                 if channel == CHANNEL_SYNC:
-                    dpll.sync(time_ps)
-                placed = dpll.place(time_ps)
+                    placed = dpll.sync(time_ps)
+                else:
+                    placed = dpll.place(time_ps)
             if placed is None:
                 if channel != CHANNEL_SYNC:
                     self.unplaced += 1

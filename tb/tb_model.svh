@@ -333,6 +333,7 @@
     longint pulse;
     int phase;
     bit placed;
+    bit had_grid;
     if (channel == int'(CHANNEL_NONE))
       return;
     if (channel > int'(CHANNEL_SYNC)) begin
@@ -340,9 +341,15 @@
         build_invalid++;
       return;
     end
-    if (channel == int'(CHANNEL_SYNC))
-      loop_sync(time_ps, due_ps);
+    // A sync is placed against the grid of the interval before it. The sync that gives the
+    // loop its period has no such grid and lands in the first pulse of its own.
     placed = loop_place(time_ps, pulse, phase);
+    if (channel == int'(CHANNEL_SYNC)) begin
+      had_grid = loop_has_grid;
+      loop_sync(time_ps, due_ps);
+      if (!had_grid)
+        placed = loop_place(time_ps, pulse, phase);
+    end
     if (!record_on)
       return;
     if (!placed) begin
