@@ -180,6 +180,7 @@
   bit          record_on;            // tags go to the occupancy model
   bit          build_open;
   longint      build_next_pulse;
+  longint      build_first_pulse;
   logic [7:0]  build_word;
   bit          build_have_word;
   longint      build_last_word_pulse;
@@ -224,6 +225,7 @@
     cumulative_singles.delete();
     build_open = 1'b0;
     build_next_pulse = 0;
+    build_first_pulse = 0;
     build_word = 8'd0;
     build_have_word = 1'b0;
     build_last_word_pulse = 0;
@@ -306,6 +308,7 @@
     if (!build_open) begin
       build_open = 1'b1;
       build_next_pulse = pulse;
+      build_first_pulse = pulse;
     end
     if (pulse < build_next_pulse) begin
       build_late++;
@@ -326,6 +329,11 @@
   function void build_close();
     if (build_open)
       build_complete_to(build_next_pulse + 1);
+  endfunction
+
+  // Pulses from the first recorded tag's pulse to the close.
+  function longint build_pulses();
+    return build_open ? build_next_pulse - build_first_pulse : 0;
   endfunction
 
   // Every tag handed to the converter passes through here in time order.

@@ -162,7 +162,8 @@
 
   // Checks the counters against the model. With prefix set, STOP came under load and the
   // chip counted some first part of the recorded words, which the singles total tells.
-  task automatic check_counts_work(input string label, input bit prefix, input bit with_pattern);
+  task automatic check_counts_work(input string label, input bit prefix, input bit with_pattern,
+                                   input bit exact_pulses);
     longint words;
     longint singles_total = 0;
     longint expected_pulses;
@@ -197,8 +198,11 @@
     slack = (longint'(1) << laser_prescale_log2) + 8 + 60000 / laser_period_ps;
     if (intake_end_ps != 0)
       slack += 250000 / laser_period_ps;
-    expect_within({label, ": PULSES"}, counter[COUNT_PULSES], expected_pulses - slack,
-                  expected_pulses + slack);
+    if (exact_pulses)
+      expect_equal({label, ": PULSES"}, counter[COUNT_PULSES], model.build_pulses());
+    else
+      expect_within({label, ": PULSES"}, counter[COUNT_PULSES], expected_pulses - slack,
+                    expected_pulses + slack);
     if (with_pattern)
       check_pattern(label, words);
 
@@ -359,6 +363,7 @@
   logic [7:0]  work_older;
   int          work_lags;
   bit          work_pattern;
+  bit          work_exact_pulses;
   int          work_requests;
   int          work_replies;
 
@@ -368,18 +373,20 @@
     forever begin
       wait (work_requests != work_replies);
       if (work_kind == WORK_COUNTS)
-        check_counts_work(work_label, work_prefix, work_pattern);
+        check_counts_work(work_label, work_prefix, work_pattern, work_exact_pulses);
       else
         check_rows_work(work_label, work_bank, work_older, work_lags);
       work_replies++;
     end
   end
 
-  task automatic check_counts(input string label, input bit prefix, input bit with_pattern = 1'b1);
+  task automatic check_counts(input string label, input bit prefix, input bit with_pattern = 1'b1,
+                              input bit exact_pulses = 1'b0);
     work_kind = WORK_COUNTS;
     work_label = label;
     work_prefix = prefix;
     work_pattern = with_pattern;
+    work_exact_pulses = exact_pulses;
     work_requests++;
     wait (work_replies == work_requests);
   endtask
