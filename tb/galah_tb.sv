@@ -186,7 +186,8 @@ module galah_tb;
   initial begin wait (run_started); if (test_name == "spi") begin run_spi(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "resets") begin run_resets(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "lock") begin run_lock(); run_finished = 1'b1; end end
-  initial begin wait (run_started); if (test_name == "placement") begin run_placement(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "placement") begin run_placement(); run_sync_path(); run_finished = 1'b1; end end
+  initial begin wait (run_started); if (test_name == "sync_path") begin run_sync_path(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "g2_exact") begin run_g2_exact(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "drain") begin run_drain(); run_finished = 1'b1; end end
   initial begin wait (run_started); if (test_name == "bist") begin run_bist(); run_finished = 1'b1; end end
@@ -195,7 +196,7 @@ module galah_tb;
     wait (run_started);
     #1.0;
     if (!(test_name inside {"load_full", "load_idle", "load_partial", "g2_peak", "pulse_peak", "spi",
-                            "resets", "lock", "placement", "g2_exact", "drain", "bist"})) begin
+                            "resets", "lock", "placement", "sync_path", "g2_exact", "drain", "bist"})) begin
       fail($sformatf("unknown run %s", test_name));
       run_finished = 1'b1;
     end

@@ -111,8 +111,8 @@
     skipped = floor_div(raw + span / 2, span);
     error = raw - skipped * span;
 
-    // a gap of 16 intervals or more, or a negative one, loses the grid
-    if (skipped >= 16 || skipped < 0) begin
+    // a gap of 16 intervals or more (15 syncs lost), or a negative one, loses the grid
+    if (skipped >= 15 || skipped < 0) begin
       if (loop_locked) begin
         loop_lock_losses++;
         loop_lock_change_ps = due_ps;

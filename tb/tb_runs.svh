@@ -950,6 +950,177 @@
     lock_monitor_on = 1'b0;
   endtask
 
+  // SYNC PATH
+  // Syncs alone at P = 4 and 76 MHz, then detector tags on either side of early and late
+  // syncs. Each START and STOP falls in a run of dropped syncs, so no tag meets either and
+  // PULSES is checked exactly. The placement run goes on with this one, because the
+  // sign-off takes twelve runs at most, and +test=sync_path runs it alone.
+  localparam real SYNC_GAP_BEFORE_NS = 350.0;
+  localparam real SYNC_GAP_AFTER_NS = 250.0;
+  localparam real COMMAND_TAKEN_NS = 100.0 + SELECT_LEAD_NS + 55.0 * 2.0 * SPI_HALF_NS + 50.0;
+
+  // Sends a command while the converter drops every sync from 350 ns before the core takes
+  // it to 250 ns after. The window holds at most twelve syncs, so the loop keeps its grid.
+  task automatic control_in_sync_gap(input int command_bit);
+    longint prescale = longint'(1) << laser_prescale_log2;
+    longint taken_ps = now_ps() + longint'(COMMAND_TAKEN_NS * 1000.0);
+    longint first_ps = taken_ps - longint'(SYNC_GAP_BEFORE_NS * 1000.0);
+    longint last_ps = taken_ps + longint'(SYNC_GAP_AFTER_NS * 1000.0);
+    longint pulse = laser_pulse + (first_ps - laser_next_ps + laser_period_ps - 1) / laser_period_ps;
+    pulse = ((pulse + prescale - 1) / prescale) * prescale;
+    while (laser_next_ps + (pulse - laser_pulse) * laser_period_ps <= last_ps) begin
+      script_sync(pulse, 0, 1'b1);
+      pulse += prescale;
+    end
+    frame_start_at = $realtime + 100.0;
+    control(command_bit);
+    frame_start_at = 0.0;
+  endtask
+
+  task automatic sync_path_start();
+    clear_memories();
+    control_in_sync_gap(CONTROL_START);
+    acquisition_start_ps = now_ps();
+    intake_end_ps = 0;
+    model.expect_clear();
+    missed_at_start = model.loop_missed;
+    model.record_on = 1'b1;
+  endtask
+
+  task automatic sync_path_stop(input string label);
+    control_in_sync_gap(CONTROL_STOP);
+    acquisition_stop_ps = now_ps();
+    model.record_on = 1'b0;
+    model.build_close();
+    wait_status(STATUS_DRAINED, 1'b1, 20000.0, {label, ": stop"});
+    check_counts(label, 1'b0, 1'b1, 1'b1);
+    expect_lossless(label);
+    if (lock !== model.loop_locked)
+      fail($sformatf("%s: lock is %b, the loop model says %b", label, lock, model.loop_locked));
+    $display("%s: %0d pulses, %0d words, %0d late tags, %0d missed syncs", label,
+             counter[COUNT_PULSES], model.build_words, counter[COUNT_LATE], counter[COUNT_MISSED]);
+  endtask
+
+  task automatic set_unlock_threshold(input int threshold_ps);
+    reg_write(REG_UNLOCK_THRESHOLD, 32'(threshold_ps));
+    model.loop_unlock_threshold_ps = threshold_ps;
+  endtask
+
+  // Waits for the loop model to lose lock and the chip to lock again.
+  task automatic relock(input string label);
+    longint pulse = laser_pulse;
+    int     losses = model.loop_lock_losses;
+    while (model.loop_lock_losses == losses && laser_pulse < pulse + 100)
+      #100.0;
+    if (model.loop_lock_losses == losses)
+      fail({label, ": the loop model kept its lock"});
+    #(real'(LOCK_DELAY_PS) / 1000.0);
+    if (lock !== 1'b0)
+      fail({label, ": lock still high after the loop model lost it"});
+    wait_lock(real'(30 * 4 * laser_period_ps) / 1000.0 + 2000.0, label);
+  endtask
+
+  task automatic run_sync_path();
+    longint small_shifts[6] = '{-1, 1, -10, 10, -50, 50};
+    longint tag_shifts[6];
+    longint far_shifts[2];
+    longint far_shift;
+    longint shift;
+    longint pulse;
+    int     losses;
+    watchdog_ns = $realtime + 2.0e6;
+    laser_on = 1'b0;
+    converter_flush();
+    chip_reset();
+    lock_monitor_on = 1'b1;
+    laser_start(13158, 2);
+    far_shift = laser_period_ps + 100;
+    far_shifts = '{-far_shift, far_shift};
+    tag_shifts = '{-10, 10, -50, 50, -far_shift, far_shift};
+
+    // Syncs 1, 10 and 50 ps early and late, then a laser period and 100 ps early and late,
+    // all under the unlock threshold.
+    set_unlock_threshold(16000);
+    losses = model.loop_lock_losses;
+    sync_path_start();
+    foreach (small_shifts[i]) begin
+      pulse = next_sync_pulse(20);
+      script_sync(pulse, small_shifts[i], 1'b0);
+      wait_pulse(pulse + 60);
+    end
+    foreach (far_shifts[i]) begin
+      pulse = next_sync_pulse(20);
+      script_sync(pulse, far_shifts[i], 1'b0);
+      wait_pulse(pulse + 120);
+    end
+    sync_path_stop("early and late syncs under the unlock threshold");
+    expect_equal("early and late syncs under the unlock threshold: lock losses",
+                 model.loop_lock_losses - losses, 0);
+
+    // Detector tags on either side of early and late syncs. An early sync has tags just
+    // after it and on either side of its pulse boundary, and a late one just before and
+    // after it and on either side of the boundary.
+    sync_path_start();
+    foreach (tag_shifts[i]) begin
+      pulse = next_sync_pulse(20);
+      shift = tag_shifts[i];
+      script_sync(pulse, shift, 1'b0);
+      script_tag(pulse, 0, shift + 1);
+      script_tag(pulse, 1, -1);
+      script_tag(pulse, 2, 1);
+      if (shift > 0)
+        script_tag(pulse, 3, shift - 1);
+      wait_pulse(pulse + 120);
+    end
+    sync_path_stop("detector tags beside early and late syncs");
+    for (int bank = 0; bank < 4; bank++)
+      check_rows("detector tags beside early and late syncs", bank, 8'b0000_1111, 4);
+
+    // A laser period and 100 ps early and late over the unlock threshold. The loop rings for
+    // four syncs after the step and unlocks, then sets its phase and period again inside
+    // the acquisition.
+    set_unlock_threshold(1000);
+    losses = model.loop_lock_losses;
+    sync_path_start();
+    foreach (far_shifts[i]) begin
+      pulse = next_sync_pulse(20);
+      script_sync(pulse, far_shifts[i], 1'b0);
+      relock($sformatf("lock after a sync %0d ps off", far_shifts[i]));
+      wait_pulse(laser_pulse + 40);
+    end
+    sync_path_stop("early and late syncs over the unlock threshold");
+    expect_equal("early and late syncs over the unlock threshold: lock losses",
+                 model.loop_lock_losses - losses, 2);
+
+    // one lost sync, four in a row, then fourteen, the longest gap that the loop resolves
+    sync_path_start();
+    pulse = next_sync_pulse(20);
+    script_sync(pulse, 0, 1'b1);
+    wait_pulse(pulse + 40);
+    pulse = next_sync_pulse(20);
+    for (int lost = 0; lost < 4; lost++)
+      script_sync(pulse + 4 * lost, 0, 1'b1);
+    wait_pulse(pulse + 4 * 4 + 40);
+    pulse = next_sync_pulse(20);
+    for (int lost = 0; lost < 14; lost++)
+      script_sync(pulse + 4 * lost, 0, 1'b1);
+    wait_pulse(pulse + 4 * 14 + 40);
+    sync_path_stop("one, four and fourteen lost syncs");
+
+    // Fifteen lost syncs, a gap of sixteen intervals, lose the grid. The acquisition goes on
+    // through the syncs that set phase and period and until lock.
+    losses = model.loop_lock_losses;
+    sync_path_start();
+    pulse = next_sync_pulse(20);
+    for (int lost = 0; lost < 15; lost++)
+      script_sync(pulse + 4 * lost, 0, 1'b1);
+    wait_pulse(pulse + 4 * 15 + 8);
+    wait_lock(real'(30 * 4 * laser_period_ps) / 1000.0 + 2000.0, "lock after the grid was lost");
+    sync_path_stop("fifteen lost syncs, grid lost");
+    expect_equal("fifteen lost syncs: lock losses", model.loop_lock_losses - losses, 1);
+    lock_monitor_on = 1'b0;
+  endtask
+
   // G2 EXACT
   // Lossless traffic on four channels, with words on neighbouring pulses that send one
   // counter two updates a cycle or two apart.
