@@ -1,7 +1,7 @@
 import traceback
 
 from .. import workloads
-from ..galah_model import (CHANNEL_SYNC, COUNTER_MAX, Chip, CountBank, G2Engine,
+from ..galah_model import (CHANNEL_SYNC, COUNTER_MAX, Chip, CountBank, Dpll, G2Engine,
                            OccupancyBuilder, PatternHistogram, bank_address)
 
 PERIOD_PS = 12_500
@@ -123,6 +123,55 @@ def case_lost_sync():
     check('four lost syncs: loop stays locked', results['locked'], True)
 
 
+class OwnGridDpll(Dpll):
+    # the rule that the specification replaced: a sync placed against its own new grid
+    def sync(self, time_ps):
+        self._update(time_ps)
+        return self.place(time_ps, detector=False)
+
+
+def sync_pulses(loop_class, shift_ps=0, lost=False):
+    # syncs of intervals 0 to 6, the one of interval 5 moved or lost
+    loop = loop_class(prescale_log2=PRESCALE_LOG2)
+    pulses = []
+    for interval in range(7):
+        if interval == 5 and lost:
+            continue
+        shift = shift_ps if interval == 5 else 0
+        placed = loop.sync(ORIGIN_PS + interval * PRESCALE * PERIOD_PS + shift)
+        pulses.append(None if placed is None else placed[0])
+    return pulses
+
+
+def case_sync_placement():
+    # Syncs 0 to 4 are exact. Sync 0 sets the phase and has no grid, and sync 1 sets the
+    # period and lands in the first pulse of its own grid, pulse 4. Syncs 2 to 4 land in
+    # pulses 8, 12 and 16. The grid before sync 5 starts at pulse 16 at 205,000 ps with T
+    # exactly 12,500 ps.
+    #
+    # Sync 5 10 ps early, at 254,990 ps: 49,990 ps is 3 T and 12,490 ps, so pulse 19, which
+    # is P pulses after pulse 16 less one for the negative error. The grid of sync 5 then
+    # starts at 254,997.5 ps with T 0.04 ps shorter, and sync 6, 50,002.5 ps after it, lands
+    # in pulse 24.
+    #
+    # Sync 5 T + 100 ps late, at 267,600 ps: 62,600 ps is 5 T and 100 ps, so pulse 21. Its
+    # own new grid would start 3,150 ps after 255,000 ps with T + 49.2 ps, which puts it
+    # 9,450 ps into pulse 20. Sync 6 comes 46,850 ps after that grid, 3 T and 9,202 ps, and
+    # lands in pulse 23, P pulses after pulse 20 less one for its error of -3,347 ps.
+    #
+    # Sync 5 lost: sync 6 at 305,000 ps is 8 T after the grid of sync 4, so pulse 24.
+    cases = [('sync 10 ps early', dict(shift_ps=-10), [None, 4, 8, 12, 16, 19, 24]),
+             ('sync T + 100 ps late', dict(shift_ps=PERIOD_PS + 100), [None, 4, 8, 12, 16, 21, 23]),
+             ('lost sync', dict(lost=True), [None, 4, 8, 12, 16, 24])]
+    for label, options, want in cases:
+        check('sync placement, %s: pulses' % label, sync_pulses(Dpll, **options), want)
+
+    # the rule of the own new grid must miss at least one of them
+    wrong = [sync_pulses(OwnGridDpll, **options) for _, options, _ in cases]
+    check('sync placement: own-grid rule gives other pulses',
+          wrong != [want for _, _, want in cases], True)
+
+
 def case_back_to_back():
     # bank forwarding with the same counter in consecutive cycles and two apart
     bank = CountBank()
@@ -208,8 +257,9 @@ def case_reference_matches_ideal():
           reference['detector_tags'])
 
 
-CASES = [case_lag_three, case_same_pulse, case_early_sync, case_lost_sync, case_back_to_back,
-         case_drop_policy, case_gate_and_break, case_empty_runs, case_reference_matches_ideal]
+CASES = [case_lag_three, case_same_pulse, case_early_sync, case_lost_sync, case_sync_placement,
+         case_back_to_back, case_drop_policy, case_gate_and_break, case_empty_runs,
+         case_reference_matches_ideal]
 
 
 def main():
