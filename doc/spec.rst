@@ -197,7 +197,10 @@ gap of up to 15 intervals, the most the loop resolves, therefore lands in its
 right pulse at every prescale, and so does a detector tag just before an early
 sync or after a late one. A tag outside that range, which includes any tag
 before the loop has a period, is counted as late. The quotient gives the pulse
-offset and the first 8 fraction bits give the phase. The phase gate passes a
+offset and the first 8 fraction bits give the phase. A sync meets the grid as it stood
+before its own correction, so it is placed against the previous sync's grid.
+The sync that sets the period has no such grid and lands in the first pulse of
+the grid that it sets. The phase gate passes a
 detector tag when gate_lo <= phase <= gate_hi, and wraps when gate_lo >
 gate_hi.
 
