@@ -24,7 +24,7 @@ CHECKS_LIBERTY_fast := $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
   $(CHECKS_PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(foreach name,$(CHECKS_SRAM_NAMES),$(CHECKS_SRAM)/lib/$(name)_fast_1p32V_m55C.lib)
 
-.PHONY: checks gating-fraction utilization clock-skew power-ratios power-breakdown ir-maps checks-cases
+.PHONY: checks gating-fraction utilization clock-skew timing-report power-ratios power-breakdown ir-maps checks-cases
 
 checks: gating-fraction utilization clock-skew power-ratios ir-maps check-routed-layers
 
@@ -88,6 +88,26 @@ clock-skew: $(if $(filter estimate,$(CHECKS_PARASITICS)),,$(CLOCK_SPEF))
 	done; done; \
 	if [ $$status -eq 0 ]; then echo "PASS clock-skew: every clock of every mode within its limit at every corner"; \
 	else echo "FAIL clock-skew"; fi; exit $$status
+
+# TIMING REPORT
+# Worst setup and hold slack of each capturing clock in every mode and corner,
+# on the same extracted parasitics as the clock check, for the release record.
+timing-report: $(CLOCK_SPEF)
+	@mkdir -p $(CLOCK_DIR)
+	@rm -f $(CLOCK_DIR)/*.timing
+	@for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do echo $$mode $$corner; done; done | \
+	  xargs -P $(CHECKS_THREADS) -L 1 sh -c ' \
+	    case $$1 in slow) lib="$(CHECKS_LIBERTY_slow)";; typ) lib="$(CHECKS_LIBERTY_typ)";; fast) lib="$(CHECKS_LIBERTY_fast)";; esac; \
+	    CHECKS_MODE=$$0 CHECKS_CORNER=$$1 CHECKS_LIBERTY="$$lib" CHECKS_LEFS="$(CHECKS_LEFS)" \
+	    CHECKS_DEF=$(CHECKS_DEF) CHECKS_SDC=constraints/galah_$$0.sdc CHECKS_PARASITICS=$(CLOCK_SPEF) \
+	    CHECKS_ROWS=$(CLOCK_DIR)/$$0_$$1.timing \
+	    openroad -no_init -threads 1 -exit scripts/timing_report.tcl > $(CLOCK_DIR)/$$0_$$1.timing.log 2>&1'
+	@echo "Worst slack by capturing clock in ns (setup, hold, then their endpoints)"
+	@status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  if grep -q "^DONE timing-report $$mode $$corner" $(CLOCK_DIR)/$${mode}_$${corner}.timing.log; then \
+	    cat $(CLOCK_DIR)/$${mode}_$${corner}.timing; \
+	  else echo "FAIL timing-report $$mode $$corner: no result"; tail -3 $(CLOCK_DIR)/$${mode}_$${corner}.timing.log; status=1; fi; \
+	done; done; exit $$status
 
 # POWER RATIOS
 # Sign-off's power check runs once for each workload, which it takes from
