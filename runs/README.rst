@@ -28,6 +28,8 @@ rtl_freeze         GDS on the fixed     -2.773    -15.3      -0.773   38 before 
                    outline                                            reroute
 closing            sign-off on the      -0.079    -0.149     +0.110   not read              0        964,557 um2, 52.4% of the L
                    final GDS
+release            sign-off from a      +0.129    0          +0.105   1,236 tracks on 918   0        962,356 um2, 52.3% of the L
+                   clean checkout                                       edges, none short
 =================  ===================  ========  =========  =======  ====================  =======  ===========================
 
 For ``first_route`` the WNS is between registers at the slow corner, the TNS
@@ -63,3 +65,8 @@ report (``power_gating``) and the sign-off command at the slow corner
 ``status_path``); their hold figure is shift mode's ``scan_in``, before hold
 was repaired in every mode. The ``closing`` row is the sign-off command's run
 on the final layout, with the ECO stage; its record gives every check.
+
+The ``release`` row is the sign-off command's run on the layout built from a
+clean checkout of commit 5cbff9b: setup between registers and at every port at
+the slow corner, hold at the fast corner, and the global router's overflow
+before detailed routing. Its DRC count is the sign-off command's.
