@@ -877,6 +877,11 @@ Ports
        0.3 ns, clock to output 0.5 ns, wire 0.2 ns, push-pull pad into 10 pF
        4.4 to 4.6 ns, derated
      - about 17 ns (est.)
+   * - ``lock`` and ``irq``
+     - levels that the host samples asynchronously, so no clock edge times
+       them: each register drives its pad with no logic between, bounded at
+       8.0 ns from the register to the pin with the clock latency left out
+     - 1.37 ns at the slow corner (run ``release``)
 
 Clock tree
 ~~~~~~~~~~
@@ -891,6 +896,12 @@ after its capture registers still leaves the SRAM read about 1 ns of its
 margin. Where a constraint file sets a clock-path transition limit, every pin
 of the tree from the clock pad's core-side output to the sinks is held to it
 at each corner and in each mode.
+
+The tree builder is given a skew bound of 0.25 ns. On the layout of release
+1.0 the routed tree misses the spread, at 0.498 ns on ``core_clk`` and
+0.421 ns on ``tag_clk`` at the slow corner, and it places the balancing delay
+ahead of the unit gates on the ungated trunk. Both are open and recorded with
+their causes in the run records.
 
 Sizes
 ~~~~~
@@ -1050,6 +1061,11 @@ section "Clock gating", and the measured split by unit is in the run records.
 We hold idle to the stricter
 reading of its limit, 15% of the full-load standard-cell power rather than of
 the total.
+
+Measured on the layout of release 1.0 (run ``release``) at the typical
+corner, full load takes 42.2 mW (macros 11.9, standard cells 30.2), idle
+6.97 mW with 6.93 mW in standard cells, which is 22.9% of full load and over
+the limit, and partial load 14.8 mW, whose core power is 34.9% of full load.
 
 Static IR drop
 ~~~~~~~~~~~~~~

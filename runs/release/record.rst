@@ -3,7 +3,7 @@ Release 1.0
 
 Release 1.0 is the layout built from a clean checkout of commit 5cbff9b
 (RTL 9d10c36, unchanged since the closing run) with an empty ``build/``. The
-chip is **not signed off**: the sign-off command gives SIGNOFF_VERDICT, and two
+chip is **not signed off**: the sign-off command gives SIGNOFF FAIL on one item, and two
 of the project's own checks fail (idle power and clock spread).
 
 How it was run
@@ -23,7 +23,17 @@ Sign-off command
 
 ``signoff_verdicts.txt`` beside this note holds its verdict lines:
 
-SIGNOFF_LINES
+- 28 checks pass, among them ``clocks``, ``electrical``, ``crossings``,
+  ``ir``, ``power``, ``gatesim``, ``mutants``, ``drc`` (0 markers, 871 at
+  bond pads inside the kit's own cells not counted, extra rules not run) and
+  ``lvs``.
+- ``slack`` fails 1 of its 58 items, and that item is the pending list itself:
+  ``nothing fails under the pending row galah:slack:*: remove the row``. The
+  row named the ``lock`` and ``irq`` output budgets, which this layout meets
+  with their new bound, so every setup, hold, recovery and removal item
+  passes. The row is removed in the commit after this run. SLACK_RERUN
+- The goals pass: die area 7,276,500 um2, g2 peak 7.992 updates per cycle and
+  0.998 pulses per cycle.
 
 Project checks
 --------------
