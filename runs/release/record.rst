@@ -3,8 +3,8 @@ Release 1.0
 
 Release 1.0 is the layout built from a clean checkout of commit 5cbff9b
 (RTL 9d10c36, unchanged since the closing run) with an empty ``build/``. The
-chip is **not signed off**: the sign-off command gives SIGNOFF FAIL on one item, and two
-of the project's own checks fail (idle power and clock spread).
+chip is **not signed off**: the sign-off command gives SIGNOFF FAIL on one
+item, and two of the project's own checks fail (idle power and clock spread).
 
 How it was run
 --------------
@@ -31,7 +31,10 @@ Sign-off command
   ``nothing fails under the pending row galah:slack:*: remove the row``. The
   row named the ``lock`` and ``irq`` output budgets, which this layout meets
   with their new bound, so every setup, hold, recovery and removal item
-  passes. The row is removed in the commit after this run. SLACK_RERUN
+  passes. The row is removed in commit f82c46a, and the slack check run again
+alone from a clean checkout of that commit on the same layout
+(``signoff run --only slack``, 9 minutes) passes 57 of 57 items
+(``slack_rerun.txt``). No whole run has given SIGNOFF PASS.
 - The goals pass: die area 7,276,500 um2, g2 peak 7.992 updates per cycle and
   0.998 pulses per cycle.
 
