@@ -81,7 +81,7 @@ early: $(FLOW_RESULTS)/3_5_place_dp.odb
 # SIGN-OFF
 # Rebuilds the layout to GDS from the sources, runs the sign-off command on it,
 # then the project's own checks. Every step runs, and the target fails if any
-# of them failed; the open items stand in signoff/pending.
+# of them failed; the open items stand in tb/pending.
 signoff: gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
