@@ -143,7 +143,11 @@ A tag is ``{channel[3:0], time_ps[27:0]}``, at most one per beat of the 100 MHz
 port. The capture registers sit in one cluster by the ``tag_clk`` pad. Channel
 15 marks an empty beat and is not written into the FIFO. Any other beat is
 written, and the read side counts channels 9 to 14 as invalid and drops them.
-The read side takes one entry per cycle and never stalls. With 115 MHz against
+The read side takes one entry per cycle and never stalls. Only its
+synchronizer stages and the output valid bit clock in every cycle. The read
+pointer and the output register's tag clock only while the synchronized write
+pointer differs from the read pointer. The entry storage stays on the tag
+clock, and each entry is written through its own enable. With 115 MHz against
 100 MHz the FIFO cannot fill in normal operation. A high-water mark and an
 overflow counter are kept all the same. Overflow events are counted in a 4-bit
 Gray code on the write side and summed in the core domain, which keeps the
@@ -168,8 +172,9 @@ unlock threshold.
 The loop is a pipeline of five cycles from a sync leaving the FIFO to its
 corrected grid (the limit is six). Its first three stages divide the raw gap
 since the previous sync by the sync period P x T, which is kept in a register
-beside T, and prepare three candidate errors (one interval fewer, as counted,
-one more) with their range tests. They carry no loop state. Only the fourth
+beside T and always equals P times T to the last fraction bit, and prepare
+three candidate errors (one interval fewer, as counted, one more) with their
+range tests. They carry no loop state. Only the fourth
 stage closes the loop: it adds the residual of the previous sync to the
 candidates, picks the one in [-P x T/2, P x T/2), applies both gains and
 writes the new state in one cycle. The fifth registers the grid. A sync that
@@ -190,8 +195,9 @@ fixed 1,024 pulses.
 Resampler and occupancy builder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The resampler places each tag, sync tags included, by its time against the grid
-of its sync interval, in a pipelined divider at one tag per cycle. The signed
+The resampler places each tag, sync tags included, against the grid of its sync
+interval. Detector tags are placed by their time in a pipelined divider at one
+tag per cycle. The signed
 offset covers [-T, 1,024 T), which is 16 sync intervals at P = 64. A tag in a
 gap of up to 15 intervals, the most the loop resolves, therefore lands in its
 right pulse at every prescale, and so does a detector tag just before an early
@@ -203,6 +209,23 @@ The sync that sets the period has no such grid and lands in the first pulse of
 the grid that it sets. The phase gate passes a
 detector tag when gate_lo <= phase <= gate_hi, and wraps when gate_lo >
 gate_hi.
+
+A sync needs no division, because the loop has already measured it. A sync that
+the loop takes as a correction one interval after the previous one, with an
+error e in [-T, T), lies P pulses after the previous grid's first pulse, less
+one when e is negative, and that is exactly the divider's result, since the
+sync period is held at exactly P x T. The loop hands that pulse index to the
+resampler, and the sync passes as a narrow marker (valid, sync and the pulse
+index) in order with the detector tags, so the divider's wide stages clock
+only for detector tags. The marker takes exactly the divider's latency, so
+every tag and every stop or start meets the occupancy builder in the same
+cycle as before. A sync that enters the loop while the sync ahead of it has
+not yet written its period is also placed by the divider, because its
+candidates were formed with the period before that correction. Every other sync (one that sets the phase
+or the period, one after lost syncs, or one with an error of T or more) is
+placed by the divider as before, with its time taken from the loop. Either way
+a sync lands in the pulse that the divider gives it against the grid of the
+interval before it.
 
 The occupancy builder ORs passing hits into the word of their pulse and
 accounts for the pulses in order. Pulse k is complete once a later tag is
@@ -357,6 +380,10 @@ Pipeline
      - 4 cycles waiting for the grid of the tag's own interval (one less than
        the loop latency), grid difference register, offset stage, 8 divider
        stages, output register
+   * - sync marker to placed tag
+     - 15 core_clk
+     - the same cycles on the valid and sync bits only, with the pulse index
+       from the loop queued beside them
    * - placed tag to word or bin-0 step
      - 1 core_clk
      - a word leaves when the tag that completes its pulse is placed
@@ -522,7 +549,8 @@ because an acquisition is armed.
      - clocks
      - open in a cycle when
    * - receiver
-     - FIFO read side, tag output register
+     - FIFO read synchronizers and valid bit, and the gate of the read pointer
+       and tag output register
      - always outside a BIST run, so the read side sees every synchronized
        write pointer (during the run the front end stops, as
        *Galah-COR ports and registers* gives under "BIST")
@@ -577,8 +605,9 @@ no-tag timeout.
 
 In idle at 76 MHz and P = 4 a sync arrives about every six core cycles. The
 tag capture register runs on every beat and the FIFO is written once a sync.
-The read side runs every cycle. The loop and the resampler stages run for the
-cycles that a sync spends in them, and the occupancy builder runs once a sync
+On the read side only the synchronizers and the valid bit run every cycle.
+The loop runs for the cycles that a sync spends in it, and a sync crosses the
+resampler as a marker, which clocks only its valid, sync and pulse-index bits, and the occupancy builder runs once a sync
 and for the timeout's low bits. The pattern bank takes one bin-0 update for
 255 empty pulses, and the history, the scanners and the g2 banks stay
 stopped.
