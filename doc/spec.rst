@@ -926,11 +926,48 @@ margin. Where a constraint file sets a clock-path transition limit, every pin
 of the tree from the clock pad's core-side output to the sinks is held to it
 at each corner and in each mode.
 
-The tree builder is given a skew bound of 0.25 ns. On the layout of release
-1.0 the routed tree misses the spread, at 0.498 ns on ``core_clk`` and
-0.421 ns on ``tag_clk`` at the slow corner, and it places the balancing delay
-ahead of the unit gates on the ungated trunk. Both are open and recorded with
-their causes in the run records.
+Every gate in the tree runs in each cycle that its own clock runs, so the
+tree is laid out to keep the cells that run in every cycle few, and the
+balancing delay behind the gates that stop:
+
+- Trunk. The ``core_clk`` pad feeds a root buffer at the east end of the hub
+  channel, and the unit gates stand in a block of columns beside it. From the
+  pad to the unit gates the trunk is a few buffers and a few hundred microns
+  of wire, with no balancing delay.
+- Subtrees. The tree builder builds the tree behind each gate on its own,
+  balanced within itself, without counting the time behind the gates below.
+- Balancing. Each subtree that ends early is then delayed at the highest net
+  where all of it is early and that carries a clock only while its gate is
+  open, normally right behind the unit or group gate. A chain of delay cells
+  there ends in a buffer that drives the subtree. The latest subtrees, those
+  of the far banks on both arms of the L, set the target.
+- Free-running registers. The reset and request synchronizers, the
+  saturation flags and the run flag of ``core_clk`` are clocked in every cycle
+  and take their share of the balancing delay on a branch of their own.
+- ``tag_clk``. The capture register, the write pointer, the read-pointer
+  synchronizers and the tag reset synchronizer stand in one cluster by the
+  ``tag_clk`` pad, and the FIFO entries sit behind their own gates beside it.
+  The balancing delay of the free-running cluster is the difference to the
+  entry gates' subtrees, a few hundred picoseconds.
+- Routing. Clock nets from the root to the leaf drivers are routed with a
+  non-default rule of double width and spacing. After global and detailed
+  routing, each clock net's routed length is compared with the half-perimeter
+  of its pins, and the flow stops on a net routed more than twice that length
+  and 100 um over it, since such a detour moves its sinks' arrival.
+- Checks in the flow. The spread is measured after the tree, after detailed
+  routing and after the ECO, at the slow and fast corners, and the flow stops
+  where it is over the bound. The ECO stage leaves clock nets alone.
+
+Hold across branches. A register behind a gate and one on a free-running
+branch see the same balancing delay at each corner only to within the delay
+cells' spread between corners, so hold between them is checked at the fast
+corner with the tree built, in every mode, and repaired on the data path.
+
+On the layout of release 1.0 the tree builder was given a skew bound of
+0.25 ns and balanced the whole tree at once. It placed the balancing delay
+ahead of the unit gates (65 buffers on the ungated trunk), and the routed tree
+spread 0.498 ns on ``core_clk`` and 0.421 ns on ``tag_clk`` at the slow corner,
+over the bound.
 
 Sizes
 ~~~~~
