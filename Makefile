@@ -10,7 +10,7 @@ include scripts/checks.mk
 include tools/checks_sim.mk
 include tools/handoff.mk
 
-.PHONY: ci bench model-test check-placed check-placed-cases placed-timing early signoff help
+.PHONY: packages ci bench model-test check-placed check-placed-cases placed-timing early signoff help
 
 help:
 	@echo "make ci          continuous-integration checks (the README's test command)"
@@ -82,11 +82,19 @@ early: $(FLOW_RESULTS)/3_5_place_dp.odb
 # Rebuilds the layout to GDS from the sources, runs the sign-off command on it,
 # then the project's own checks. Every step runs, and the target fails if any
 # of them failed; the open items stand in tb/pending.
-signoff: gds
+signoff: packages gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory -k checks checks-sim || status=1; \
 	exit $$status
+
+# PACKAGES
+# The Python modules and system programs that the checks and the hand-off
+# import, installed where missing, as continuous integration does.
+packages:
+	scripts/packages.sh
+
+handoff: packages
 
 # CONTINUOUS INTEGRATION
 ci: bench model-test place check-placed check-placed-cases equivalence early check-floorplan check-floorplan-cases
