@@ -147,7 +147,7 @@ The read side takes one entry per cycle and never stalls. Only its
 synchronizer stages and the output valid bit clock in every cycle. The read
 pointer and the output register's tag clock only while the synchronized write
 pointer differs from the read pointer. The entry storage stays on the tag
-clock, and each entry is written through its own enable. With 115 MHz against
+clock, and each entry is written through its own clock gate. With 115 MHz against
 100 MHz the FIFO cannot fill in normal operation. A high-water mark and an
 overflow counter are kept all the same. Overflow events are counted in a 4-bit
 Gray code on the write side and summed in the core domain, which keeps the
@@ -556,11 +556,12 @@ because an acquisition is armed.
        *Galah-COR ports and registers* gives under "BIST")
    * - loop
      - DPLL
-     - the tag output register holds a sync tag, a correction is in flight,
+     - the tag output register's valid bit is set for a sync tag, a correction is in flight,
        or the prescale or a loop gain differs from the value the loop holds
    * - resampler
      - alignment, grid difference and divider stages
-     - the tag output register holds a tag, or any stage holds one
+     - the tag output register's valid bit is set for a detector tag, the loop hands over a
+       sync, or any stage holds a tag or marker
    * - occupancy
      - occupancy builder and its counters
      - a placed tag arrives, a start or stop arrives or is in flight, an open
@@ -586,6 +587,14 @@ because an acquisition is armed.
    * - BIST
      - sequencer
      - from BIST start to the end of the run
+   * - register groups
+     - host handshake, access, soft resets, read results, control,
+       memory enables, status and pin registers (inside the register file,
+       each group behind its own gate)
+     - a host request, access or acknowledge, a soft reset in flight, a
+       memory read, a start, stop, clear or BIST command in flight, a change
+       of an enable, or a change of lock, a status flag or the ``irq`` and
+       ``lock`` pins
 
 Each unit gate's enable is the OR of registered valid bits and command pulses
 at the unit's input and inside it, so the enable is known a cycle ahead of the
@@ -944,9 +953,11 @@ balancing delay behind the gates that stop:
 - Free-running registers. The reset and request synchronizers, the
   saturation flags and the run flag of ``core_clk`` are clocked in every cycle
   and take their share of the balancing delay on a branch of their own.
-- ``tag_clk``. The capture register, the write pointer, the read-pointer
-  synchronizers and the tag reset synchronizer stand in one cluster by the
-  ``tag_clk`` pad, and the FIFO entries sit behind their own gates beside it.
+- ``tag_clk``. The capture register, the write pointer, the overflow count,
+  the read-pointer synchronizers and both reset synchronizers of the tag
+  domain (the domain's own and the FIFO write side's) stand in one cluster by
+  the ``tag_clk`` pad, and the FIFO entries sit behind their own gates beside
+  it.
   The balancing delay of the free-running cluster is the difference to the
   entry gates' subtrees, a few hundred picoseconds.
 - Routing. Clock nets from the root to the leaf drivers are routed with a
@@ -1102,7 +1113,7 @@ pattern macro. Full load means all eight channels hit on 10% of pulses at
      - reference
    * - idle
      - 1 (est.)
-     - 7.5 at most
+     - at most 15% of the full-load cells of the same layout
      -
      - cells at most 15% of full-load cells
    * - partial load
