@@ -20,6 +20,10 @@ module dpll
   output logic [43:0] grid_origin,
   output logic [35:0] grid_period,
   output logic [31:0] grid_pulse,
+  output logic        sync_valid,
+  output logic        sync_marker,
+  output logic [27:0] sync_time,
+  output logic [31:0] sync_pulse,
   output logic        locked,
   output logic [19:0] period_ps,
   output logic [31:0] phase_error,
@@ -116,6 +120,7 @@ module dpll
 
   logic             stage1_valid;
   logic             stage1_stale;
+  logic             stage1_behind;      // entered before the sync ahead wrote its period
   logic             stage1_over;
   logic             stage1_bit3;
   logic [27:0]      stage1_time;
@@ -126,6 +131,7 @@ module dpll
     if (!core_rst_n) begin
       last_sync_time <= '0;
       stage1_stale <= 1'b1;
+      stage1_behind <= 1'b0;
       stage1_over <= 1'b0;
       stage1_bit3 <= 1'b0;
       stage1_time <= '0;
@@ -134,6 +140,7 @@ module dpll
     end else begin
       last_sync_time <= tag_time;
       stage1_stale <= entry_stale || restart;
+      stage1_behind <= stage1_valid || stage2_valid || stage3_valid;
       stage1_over <= !entry_less_sixteen[WIDE-1];
       stage1_bit3 <= !entry_less_eight[WIDE-1];
       stage1_time <= tag_time;
@@ -181,6 +188,7 @@ module dpll
 
   logic             stage2_valid;
   logic             stage2_stale;
+  logic             stage2_behind;
   logic             stage2_over;
   logic [2:0]       stage2_quotient;
   logic [27:0]      stage2_time;
@@ -190,6 +198,7 @@ module dpll
   always_ff @(posedge stage1_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       stage2_stale <= 1'b1;
+      stage2_behind <= 1'b0;
       stage2_over <= 1'b0;
       stage2_quotient <= '0;
       stage2_time <= '0;
@@ -197,6 +206,7 @@ module dpll
       stage2_remainder <= '0;
     end else begin
       stage2_stale <= stage1_stale || restart;
+      stage2_behind <= stage1_behind;
       stage2_over <= stage1_over;
       stage2_quotient <= {stage1_bit3, stage1_step_four, stage1_step_two};
       stage2_time <= stage1_time;
@@ -242,6 +252,7 @@ module dpll
 
   logic                    stage3_valid;
   logic                    stage3_stale;
+  logic                    stage3_behind;
   logic                    stage3_over;
   logic [3:0]              stage3_quotient;
   logic [27:0]             stage3_time;
@@ -254,6 +265,7 @@ module dpll
   always_ff @(posedge stage2_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       stage3_stale <= 1'b1;
+      stage3_behind <= 1'b0;
       stage3_over <= 1'b0;
       stage3_quotient <= '0;
       stage3_time <= '0;
@@ -264,6 +276,7 @@ module dpll
       stage3_late <= '0;
     end else begin
       stage3_stale <= stage2_stale || restart;
+      stage3_behind <= stage2_behind;
       stage3_over <= stage2_over;
       stage3_quotient <= {stage2_quotient, stage2_step};
       stage3_time <= stage2_time;
@@ -428,7 +441,8 @@ module dpll
 
   logic                   update_valid;
   logic [43:0]            update_residual;
-  logic signed [28:0]     update_error;
+  logic signed [LOOP-1:0] update_error;
+  logic                   update_candidate;   // one interval on, period written ahead of entry
   logic [10:0]            update_advance;
   logic [3:0]             update_missed;
 
@@ -440,6 +454,7 @@ module dpll
       update_time <= '0;
       update_residual <= '0;
       update_error <= '0;
+      update_candidate <= 1'b0;
       update_advance <= '0;
       update_missed <= '0;
     end else if (period_set) begin
@@ -449,6 +464,7 @@ module dpll
       update_time <= stage3_time;
       update_residual <= '0;
       update_error <= '0;
+      update_candidate <= 1'b0;
       update_advance <= grid_advance;
       update_missed <= '0;
     end else if (phase_set) begin
@@ -456,6 +472,7 @@ module dpll
       update_time <= stage3_time;
       update_residual <= '0;
       update_error <= '0;
+      update_candidate <= 1'b0;
       update_advance <= grid_advance;
       update_missed <= '0;
     end else if (tracking_update) begin
@@ -464,7 +481,8 @@ module dpll
       residual_less_period <= tracked_residual_less_period;
       update_time <= stage3_time;
       update_residual <= residual;
-      update_error <= error[FRACTION+28:FRACTION];
+      update_error <= error;
+      update_candidate <= intervals == 6'sd1 && !stage3_behind;
       update_advance <= grid_advance;
       update_missed <= intervals > 1 ? intervals[3:0] - 4'd1 : 4'd0;
     end
@@ -514,11 +532,28 @@ module dpll
       grid_origin <= corrected_origin;
       grid_period <= period;
       grid_pulse <= grid_pulse + {21'b0, update_advance};
-      phase_error <= {{3{update_error[28]}}, update_error};
+      phase_error <= {{3{update_error[LOOP-1]}}, update_error[LOOP-1:FRACTION]};
     end
   end
 
   assign period_ps = period[35:FRACTION];
+
+  // SYNC TO THE RESAMPLER
+  // A correction one interval on with an error in [-T, T) puts the sync P
+  // pulses after the grid's first pulse, one fewer for a negative error, which
+  // is the divider's result since the sync period is exactly P x T. The range
+  // test is taken here against the grid period, the T of the sync's interval,
+  // to keep it out of the loop stage.
+  logic signed [LOOP-1:0] grid_limit;
+  logic                   error_within_period;
+
+  assign grid_limit = $signed({{(LOOP - 36){1'b0}}, grid_period});
+  assign error_within_period = update_error < grid_limit && update_error >= -grid_limit;
+
+  assign sync_valid = update_valid;
+  assign sync_marker = update_candidate && error_within_period;
+  assign sync_time = update_time;
+  assign sync_pulse = grid_pulse + {21'b0, update_advance} - {31'b0, update_error[LOOP-1]};
 
   // MISSED SYNCS
   logic counter_clk;
@@ -569,6 +604,19 @@ module dpll
   tracking_only_when_acquired: assert property (
     @(posedge core_clk) disable iff (!core_rst_n)
     tracking_update |-> state == TRACK
+  );
+
+  every_sync_updates: assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    stage3_valid |-> tracking_update || phase_set || period_set
+  );
+
+  // The measured sync period has no fraction bits and P is at most 64, so
+  // the period taken from it multiplies back exactly, and each correction
+  // steps the sync period by P times the period's step.
+  sync_period_exact: assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    state == TRACK |-> sync_period == 42'(period) << prescale_active
   );
 `endif
 

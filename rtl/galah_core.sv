@@ -87,6 +87,10 @@ module galah_core
   logic [43:0] grid_origin;
   logic [35:0] grid_period;
   logic [31:0] grid_pulse;
+  logic        sync_valid;
+  logic        sync_marker;
+  logic [27:0] sync_time;
+  logic [31:0] sync_pulse;
   logic        locked;
   logic [19:0] period_ps;
   logic [31:0] phase_error;
@@ -225,7 +229,8 @@ module galah_core
   // The front end stops as a whole while BIST runs.
   assign loop_clock_enable = receiver_clock_enable
                              && ((tag_valid && tag_channel == CHANNEL_SYNC) || loop_busy || counter_clear);
-  assign resampler_clock_enable = receiver_clock_enable && (tag_valid || resampler_busy);
+  assign resampler_clock_enable = receiver_clock_enable
+                                  && ((tag_valid && tag_channel != CHANNEL_SYNC) || sync_valid || resampler_busy);
   assign occupancy_clock_enable = receiver_clock_enable
                                   && (placed_valid || acq_stop || counter_clear || occupancy_busy);
   assign pattern_clock_enable = !pattern_idle || pattern_access_enable;
@@ -357,6 +362,10 @@ module galah_core
     .grid_origin(grid_origin),
     .grid_period(grid_period),
     .grid_pulse(grid_pulse),
+    .sync_valid(sync_valid),
+    .sync_marker(sync_marker),
+    .sync_time(sync_time),
+    .sync_pulse(sync_pulse),
     .locked(locked),
     .period_ps(period_ps),
     .phase_error(phase_error),
@@ -374,6 +383,10 @@ module galah_core
     .grid_origin(grid_origin),
     .grid_period(grid_period),
     .grid_pulse(grid_pulse),
+    .sync_valid(sync_valid),
+    .sync_marker(sync_marker),
+    .sync_time(sync_time),
+    .sync_pulse(sync_pulse),
     .gate_low(gate_lo),
     .gate_high(gate_hi),
     .placed_valid(placed_valid),

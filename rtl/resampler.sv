@@ -12,6 +12,10 @@ module resampler
   input  logic [43:0]                 grid_origin,
   input  logic [35:0]                 grid_period,
   input  logic [31:0]                 grid_pulse,
+  input  logic                        sync_valid,
+  input  logic                        sync_marker,
+  input  logic [27:0]                 sync_time,
+  input  logic [31:0]                 sync_pulse,
   input  logic [CHANNELS-1:0][7:0]    gate_low,
   input  logic [CHANNELS-1:0][7:0]    gate_high,
   output logic                        placed_valid,
@@ -32,6 +36,8 @@ module resampler
   localparam int PULSE_STAGE = 6;        // first stage with the whole quotient
   localparam int REMAINDER_BITS = 44;
   localparam int STEP_BITS = REMAINDER_BITS + 2;   // the divisor T x 512 takes 45 bits
+  localparam int QUEUE_DEPTH = 4;        // markers enter at least four cycles apart
+  localparam int QUEUE_BITS = 2;
 
   // A tag in range enters step n (n < 10) with a remainder below T x 2^(10 - n)
   // and a phase step with one below T. The bits above are cleared, so synthesis
@@ -128,17 +134,19 @@ module resampler
   endfunction
 
   // GRID ALIGNMENT
-  // A tag waits here until the grid holds every sync that left the FIFO
-  // before it and none after, so it meets exactly the interval it belongs to.
+  // A detector tag waits here until the grid holds every sync that left the
+  // FIFO before it and none after, so it meets exactly the interval it
+  // belongs to. Syncs are not held here, because the loop hands each one over
+  // in the cycle that it would leave the last stage.
   logic [GRID_DELAY:0]        align_valid;
-  logic [GRID_DELAY:0][31:0]  align_tag;
+  logic [GRID_DELAY:0][30:0]  align_tag;
 
-  assign align_valid[0] = tag_valid;
-  assign align_tag[0] = {tag_channel, tag_time};
+  assign align_valid[0] = tag_valid && tag_channel != CHANNEL_SYNC;
+  assign align_tag[0] = {tag_channel[2:0], tag_time};
 
   for (genvar stage = 1; stage <= GRID_DELAY; stage++) begin : g_align
     logic        align_clk;
-    logic [31:0] held_tag;
+    logic [30:0] held_tag;
 
     clock_gate u_align_gate (
       .clk(core_clk),
@@ -166,36 +174,50 @@ module resampler
     end
   end
 
+  // SYNC ENTRY
+  // A marker takes no divider stage. Every other sync enters the divider in
+  // the slot that the alignment stages leave free for it.
+  logic marker_entry;
+  logic divide_sync;
+
+  assign marker_entry = sync_valid && sync_marker;
+  assign divide_sync = sync_valid && !sync_marker;
+
   // OFFSET ON THE GRID
   // The difference to the grid origin is registered with the grid it was
   // taken against, and the next stage adds one period and takes the first step.
-  logic [3:0]   offset_channel;
+  logic         offset_valid;
   logic [27:0]  offset_time;
   logic         difference_clk;
   logic         difference_valid;
-  logic [3:0]   difference_channel;
+  logic         difference_is_sync;
+  logic [2:0]   difference_channel;
   logic [43:0]  difference;
   logic [35:0]  difference_period;
   logic [31:0]  difference_pulse;
 
-  assign offset_channel = align_tag[GRID_DELAY][31:28];
-  assign offset_time = align_tag[GRID_DELAY][27:0];
+  assign offset_valid = align_valid[GRID_DELAY] || divide_sync;
+  assign offset_time = align_valid[GRID_DELAY] ? align_tag[GRID_DELAY][27:0] : sync_time;
 
   clock_gate u_difference_gate (
     .clk(core_clk),
-    .enable(align_valid[GRID_DELAY]),
+    .enable(offset_valid),
     .test_enable(scan_en),
     .gated_clk(difference_clk)
   );
 
+  // A sync keeps the channel field of the last detector tag, which nothing
+  // reads once the sync bit is set.
   always_ff @(posedge difference_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      difference_is_sync <= 1'b0;
       difference_channel <= '0;
       difference <= '0;
       difference_period <= '0;
       difference_pulse <= '0;
     end else begin
-      difference_channel <= offset_channel;
+      difference_is_sync <= !align_valid[GRID_DELAY];
+      difference_channel <= align_tag[GRID_DELAY][30:28];
       difference <= {offset_time, {FRACTION{1'b0}}} - grid_origin;
       difference_period <= grid_period;
       difference_pulse <= grid_pulse;
@@ -206,7 +228,7 @@ module resampler
     if (!core_rst_n) begin
       difference_valid <= 1'b0;
     end else begin
-      difference_valid <= align_valid[GRID_DELAY];
+      difference_valid <= offset_valid;
     end
   end
 
@@ -260,8 +282,8 @@ module resampler
     if (!core_rst_n) begin
       offset_held <= '0;
     end else begin
-      offset_held.is_sync <= difference_channel == CHANNEL_SYNC;
-      offset_held.channel <= difference_channel[2:0];
+      offset_held.is_sync <= difference_is_sync;
+      offset_held.channel <= difference_channel;
       offset_held.in_range <= offset_in_range;
       offset_held.negative <= offset_negative;
       offset_held.quotient <= {offset_bit, {(QUOTIENT_BITS - 1){1'b0}}};
@@ -348,6 +370,62 @@ module resampler
     end
   end
 
+  // MARKER PIPELINE
+  // A marker moves beside the difference and divider stages as one bit, and
+  // leaves only from the last slot, in the cycle that the divider would place
+  // its sync. Its pulse waits in a queue entry that is written once.
+  logic [STAGES:0]                     marker_slot;
+  logic                                marker_out;
+  logic [QUEUE_BITS-1:0]               queue_write;
+  logic [QUEUE_BITS-1:0]               queue_read;
+  logic [QUEUE_DEPTH-1:0][31:0]        queue_pulse;
+
+  assign marker_out = marker_slot[STAGES];
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      marker_slot <= '0;
+    end else begin
+      marker_slot <= {marker_slot[STAGES-1:0], marker_entry};
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      queue_write <= '0;
+      queue_read <= '0;
+    end else begin
+      if (marker_entry) begin
+        queue_write <= queue_write + 1'b1;
+      end
+      if (marker_out) begin
+        queue_read <= queue_read + 1'b1;
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
+    logic        queue_clk;
+    logic [31:0] held_pulse;
+
+    clock_gate u_queue_gate (
+      .clk(core_clk),
+      .enable(marker_entry && queue_write == entry),
+      .test_enable(scan_en),
+      .gated_clk(queue_clk)
+    );
+
+    always_ff @(posedge queue_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        held_pulse <= '0;
+      end else begin
+        held_pulse <= sync_pulse;
+      end
+    end
+
+    assign queue_pulse[entry] = held_pulse;
+  end
+
   // LAST STEP AND PHASE GATE
   logic [REMAINDER_BITS:0]  last_result;
   logic [7:0]               phase;
@@ -355,6 +433,7 @@ module resampler
   logic [7:0]               high;
   logic                     in_gate;
   logic                     pass;
+  logic                     divided_out;
   logic                     output_clk;
 
   assign last_result = divide_step(divide[STAGES-1].remainder, divide[STAGES-1].period, QUOTIENT_BITS - 1);
@@ -363,28 +442,51 @@ module resampler
   assign high = gate_high[divide[STAGES-1].channel];
   assign in_gate = low <= high ? (phase >= low && phase <= high) : (phase >= low || phase <= high);
   assign pass = in_gate && !divide[STAGES-1].is_sync;
+  assign divided_out = stage_valid[STAGES-1];
+
+  // OUTPUT REGISTER
+  // A marker loads only the sync bit, its pulse and the range bit. Channel,
+  // phase and gate result keep their values, which no one reads for a sync.
+  logic placed_clk;
 
   clock_gate u_output_gate (
     .clk(core_clk),
-    .enable(stage_valid[STAGES-1]),
+    .enable(divided_out),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );
 
   always_ff @(posedge output_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      placed_is_sync <= 1'b0;
       placed_channel <= '0;
-      placed_pulse <= '0;
       placed_phase <= '0;
       placed_pass <= 1'b0;
-      placed_in_range <= 1'b0;
     end else begin
-      placed_is_sync <= divide[STAGES-1].is_sync;
       placed_channel <= divide[STAGES-1].channel;
-      placed_pulse <= divide[STAGES-1].pulse;
       placed_phase <= phase;
       placed_pass <= pass;
+    end
+  end
+
+  clock_gate u_placed_gate (
+    .clk(core_clk),
+    .enable(divided_out || marker_out),
+    .test_enable(scan_en),
+    .gated_clk(placed_clk)
+  );
+
+  always_ff @(posedge placed_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      placed_is_sync <= 1'b0;
+      placed_pulse <= '0;
+      placed_in_range <= 1'b0;
+    end else if (marker_out) begin
+      placed_is_sync <= 1'b1;
+      placed_pulse <= queue_pulse[queue_read];
+      placed_in_range <= 1'b1;
+    end else begin
+      placed_is_sync <= divide[STAGES-1].is_sync;
+      placed_pulse <= divide[STAGES-1].pulse;
       placed_in_range <= divide[STAGES-1].in_range;
     end
   end
@@ -393,11 +495,49 @@ module resampler
     if (!core_rst_n) begin
       placed_valid <= 1'b0;
     end else begin
-      placed_valid <= stage_valid[STAGES-1];
+      placed_valid <= divided_out || marker_out;
     end
   end
 
-  // The unit's clock must run while any stage holds a tag.
-  assign resampler_busy = |align_valid[GRID_DELAY:1] || difference_valid || |stage_valid || placed_valid;
+  // The unit's clock must run while any stage holds a tag or a marker. The
+  // loop's sync output opens it from outside.
+  assign resampler_busy = |align_valid[GRID_DELAY:1] || difference_valid || |stage_valid || |marker_slot
+                          || placed_valid;
+
+  // ASSERTIONS
+`ifndef SYNTHESIS
+  logic [43:0]           marker_offset;
+  logic [63:0]           marker_quotient;
+  logic [QUEUE_BITS-1:0] queue_fill;
+
+  assign marker_offset = {sync_time, {FRACTION{1'b0}}} - grid_origin;
+  assign marker_quotient = grid_period == '0 ? 64'd0 : 64'(marker_offset) / 64'(grid_period);
+  assign queue_fill = queue_write - queue_read;
+
+  // A marker's pulse is the divider's: its offset is in range, and the whole
+  // quotient added to the grid's first pulse gives the pulse.
+  marker_exact: assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    marker_entry |-> !marker_offset[43] && marker_quotient < 64'd1024
+                     && sync_pulse == grid_pulse + 32'(marker_quotient)
+  );
+
+  sync_slot_free: assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    !(sync_valid && align_valid[GRID_DELAY])
+  );
+
+  one_placed_at_a_time: assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    !(marker_out && divided_out)
+  );
+
+  // The queue holds the pulse of every marker in flight and no other, and
+  // never more than three of them.
+  queue_bound: assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    $countones(marker_slot) <= QUEUE_DEPTH - 1 && 32'(queue_fill) == $countones(marker_slot)
+  );
+`endif
 
 endmodule
