@@ -155,6 +155,7 @@ module tag_rx
   logic                    fifo_empty;
   logic                    read_enable;
   logic [31:0]             read_entry;
+  logic                    output_clk;
 
   sync_bits #(
     .WIDTH(POINTER_BITS)
@@ -169,30 +170,31 @@ module tag_rx
   assign read_enable = !fifo_empty;
   assign read_entry = storage[read_pointer[3:0]];
 
-  always_ff @(posedge core_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
-      read_pointer <= '0;
-      read_gray <= '0;
-    end else if (read_enable) begin
-      read_pointer <= read_pointer + 1'b1;
-      read_gray <= to_gray(read_pointer + 1'b1);
-    end
-  end
-
-  // OUTPUT REGISTER
-  logic output_clk;
-  logic entry_is_tag;
-  logic entry_is_invalid;
-
-  assign entry_is_tag = read_entry[31:28] <= CHANNEL_SYNC;
-  assign entry_is_invalid = !entry_is_tag;
-
+  // The read pointer and the output register's tag clock only for a read.
+  // The synchronizers and the valid bit clock in every cycle.
   clock_gate u_output_gate (
     .clk(core_clk),
     .enable(read_enable),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );
+
+  always_ff @(posedge output_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+    end else begin
+      read_pointer <= read_pointer + 1'b1;
+      read_gray <= to_gray(read_pointer + 1'b1);
+    end
+  end
+
+  // OUTPUT REGISTER
+  logic entry_is_tag;
+  logic entry_is_invalid;
+
+  assign entry_is_tag = read_entry[31:28] <= CHANNEL_SYNC;
+  assign entry_is_invalid = !entry_is_tag;
 
   always_ff @(posedge core_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
@@ -212,13 +214,28 @@ module tag_rx
     end
   end
 
+  // STATUS GROUP
+  // The fill level and the overflow arrivals clock only until they settle.
+  // An empty FIFO has a fill level of zero, so the level holds once it is
+  // zero and no read is due, and the seen count holds while no overflow step
+  // arrives.
+  logic status_clk;
+  logic status_enable;
+
+  clock_gate u_status_gate (
+    .clk(core_clk),
+    .enable(status_enable),
+    .test_enable(scan_en),
+    .gated_clk(status_clk)
+  );
+
   // FILL LEVEL
   logic [POINTER_BITS-1:0] fill_level;
   logic [POINTER_BITS-1:0] fill_level_q;
 
   assign fill_level = from_gray(write_gray_read_side) - read_pointer;
 
-  always_ff @(posedge core_clk or negedge read_rst_n) begin
+  always_ff @(posedge status_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       fill_level_q <= '0;
     end else begin
@@ -246,8 +263,9 @@ module tag_rx
   assign overflow_new_binary[1] = overflow_new_binary[2] ^ overflow_gray_core[1];
   assign overflow_new_binary[0] = overflow_new_binary[1] ^ overflow_gray_core[0];
   assign overflow_step = overflow_new_binary - overflow_seen_binary;
+  assign status_enable = read_enable || fill_level_q != '0 || overflow_step != '0 || overflow_seen;
 
-  always_ff @(posedge core_clk or negedge read_rst_n) begin
+  always_ff @(posedge status_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       overflow_seen_binary <= '0;
       overflow_seen <= 1'b0;
