@@ -180,6 +180,14 @@ workload = "+test=$workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
+# EXTRA BENCHES
+# The tag receiver's status group clocks only until it settles; this bench
+# reads the FIFO high-water mark across a START with the FIFO empty.
+[[extra_bench]]
+top = "receiver_tb"
+files = ["tests/receiver_tb.sv"]
+plusargs = ["+test=status"]
+
 # DECKS
 # The kit's extra rules ran past 50 minutes on this 3 mm die, and a release
 # over 10,000 cells leaves them out; the main rules and density still run.
