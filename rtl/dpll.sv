@@ -93,7 +93,7 @@ module dpll
   // later, in the one-cycle loop.
   logic             sync_in;
   logic             entry_clk;
-  logic [27:0]      last_sync_time;
+  logic [27:0]      last_sync_time;     // also the time of the sync in stage 1
   logic [27:0]      entry_interval;
   logic [WIDE-1:0]  entry_sync_period;
   logic [WIDE-1:0]  entry_half_period;
@@ -123,7 +123,6 @@ module dpll
   logic             stage1_behind;      // entered before the sync ahead wrote its period
   logic             stage1_over;
   logic             stage1_bit3;
-  logic [27:0]      stage1_time;
   logic [41:0]      stage1_period;
   logic [FIRST_REMAINDER-1:0] stage1_remainder;
 
@@ -134,7 +133,6 @@ module dpll
       stage1_behind <= 1'b0;
       stage1_over <= 1'b0;
       stage1_bit3 <= 1'b0;
-      stage1_time <= '0;
       stage1_period <= '0;
       stage1_remainder <= '0;
     end else begin
@@ -143,7 +141,6 @@ module dpll
       stage1_behind <= stage1_valid || stage2_valid || stage3_valid;
       stage1_over <= !entry_less_sixteen[WIDE-1];
       stage1_bit3 <= !entry_less_eight[WIDE-1];
-      stage1_time <= tag_time;
       stage1_period <= sync_period;
       stage1_remainder <= FIRST_REMAINDER'(entry_less_eight[WIDE-1] ? entry_rounded : entry_less_eight);
     end
@@ -209,7 +206,7 @@ module dpll
       stage2_behind <= stage1_behind;
       stage2_over <= stage1_over;
       stage2_quotient <= {stage1_bit3, stage1_step_four, stage1_step_two};
-      stage2_time <= stage1_time;
+      stage2_time <= last_sync_time;
       stage2_period <= stage1_period;
       stage2_remainder <= CANDIDATE'(stage1_next);
     end
