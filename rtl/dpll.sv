@@ -119,6 +119,8 @@ module dpll
   );
 
   logic             stage1_valid;
+  logic             stage2_valid;
+  logic             stage3_valid;
   logic             stage1_stale;
   logic             stage1_behind;      // entered before the sync ahead wrote its period
   logic             stage1_over;
@@ -183,7 +185,6 @@ module dpll
     .gated_clk(stage1_clk)
   );
 
-  logic             stage2_valid;
   logic             stage2_stale;
   logic             stage2_behind;
   logic             stage2_over;
@@ -247,7 +248,6 @@ module dpll
     .gated_clk(stage2_clk)
   );
 
-  logic                    stage3_valid;
   logic                    stage3_stale;
   logic                    stage3_behind;
   logic                    stage3_over;
