@@ -48,17 +48,27 @@ module clock_reset
 
   // TEST CLOCK MUXES
   // In test mode the scan clock on the core_clk pad drives every domain, so
-  // the scan chains can cross domains.
+  // the scan chains can cross domains. The long way from the core root to the
+  // muxes is gated by test_mode, so it stays still in functional use.
+  logic scan_leg_clk;
+
+  clock_gate u_scan_leg_gate (
+    .clk(core_clk),
+    .enable(test_mode),
+    .test_enable(scan_en),
+    .gated_clk(scan_leg_clk)
+  );
+
   clock_mux u_tag_clock_mux (
     .clk0(tag_clk),
-    .clk1(core_clk),
+    .clk1(scan_leg_clk),
     .select(test_mode),
     .clk_out(tag_domain_clk)
   );
 
   clock_mux u_spi_clock_mux (
     .clk0(spi_sck),
-    .clk1(core_clk),
+    .clk1(scan_leg_clk),
     .select(test_mode),
     .clk_out(spi_domain_clk)
   );
