@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow_variable = $(patsubst $(1):%,%,$(filter-out $(1):,$(shell $(ORFS) print-$(1) 2>/dev/null)))
 
 FORCE:
-.PHONY: FORCE synth floorplan place cts grt route eco final gds gds-density flow-picture flow-picture-routed flow-report flow-timing flow-clean
+.PHONY: FORCE clock-tree-report tree-power synth floorplan place cts grt route eco final gds gds-density flow-picture flow-picture-routed flow-report flow-timing flow-clean
 
 # A stage runs again only when the digest of its inputs changes: the stamp is
 # rewritten only then, and make compares the stamp's age with the stage's database.
@@ -84,27 +84,30 @@ place: $(FLOW_RESULTS)/3_5_place_dp.odb
 # CLOCK TREE, ROUTING AND FINISH
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it, and
 # CTS_ARGS replaces the flow's own options, so the cluster size and buffer
-# distance of flow/route.mk are repeated here. The final report's extraction
-# accepts the pads' abutted bond pads (tools/final_extract.tcl). With a bound
-# of 0.3 ns the routed tree spread 0.312 ns at the slow corner, over the
-# specification's 0.3 ns, so the builder gets 0.25 ns.
+# distance of flow/route.mk are repeated here. -no_insertion_delay makes it
+# build each gate's tree on its own and leave the time behind the gates out,
+# so the unit gates stay a few buffers from the pad; flow/clock_balance.tcl
+# then puts the balancing delay behind them. The non-default rule goes on the
+# root's nets only (see the specification, section "Clock tree"). The final
+# report's extraction accepts the pads' abutted bond pads
+# (tools/final_extract.tcl).
 CTS_MAX_SKEW := 0.25
 CTS_OPTIONS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $(call flow_variable,CTS_CLUSTER_SIZE) \
   -distance_between_buffers $(call flow_variable,CTS_BUF_DISTANCE) \
-  -max_skew $(CTS_MAX_SKEW)
+  -max_skew $(CTS_MAX_SKEW) -no_insertion_delay -apply_ndr root_only
 ROUTE_SETTINGS := flow/route.mk
 
-$(eval $(call flow_stage,4_1_cts,$(FLOW_RESULTS)/3_5_place_dp.odb,$(ROUTE_SETTINGS) flow/clock_root.tcl flow/clock_tree.tcl flow/modes.tcl $(FLOW_MODE_SDCS),do-4_1_cts do-4_cts 'CTS_ARGS=$$(CTS_OPTIONS)',$(CTS_MAX_SKEW)))
+$(eval $(call flow_stage,4_1_cts,$(FLOW_RESULTS)/3_5_place_dp.odb,$(ROUTE_SETTINGS) flow/clock_root.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_check.tcl flow/modes.tcl $(FLOW_MODE_SDCS),do-4_1_cts do-4_cts 'CTS_ARGS=$$(CTS_OPTIONS)',$(CTS_MAX_SKEW)))
 $(eval $(call flow_stage,5_1_grt,$(FLOW_RESULTS)/4_1_cts.odb,$(ROUTE_SETTINGS) flow/fastroute.tcl flow/row_capacity.tcl,do-5_1_grt))
-$(eval $(call flow_stage,5_2_route,$(FLOW_RESULTS)/5_1_grt.odb,$(ROUTE_SETTINGS),do-5_2_route))
+$(eval $(call flow_stage,5_2_route,$(FLOW_RESULTS)/5_1_grt.odb,$(ROUTE_SETTINGS) flow/route_check.tcl flow/clock_check.tcl,do-5_2_route))
 $(eval $(call flow_stage,5_3_fillcell,$(FLOW_RESULTS)/5_2_route.odb,$(ROUTE_SETTINGS),do-5_3_fillcell do-5_route do-5_route.sdc))
 
 # ECO
 # flow/eco.tcl repairs the routed layout on extracted parasitics in every mode
 # and writes it as the filled database that the final report reads, in place
 # of the flow's own density fill.
-ECO_INPUTS := flow/eco.tcl flow/modes.tcl flow/fastroute.tcl flow/row_capacity.tcl scripts/extract_parasitics.tcl $(FLOW_MODE_SDCS)
+ECO_INPUTS := flow/eco.tcl flow/clock_check.tcl flow/modes.tcl flow/fastroute.tcl flow/row_capacity.tcl scripts/extract_parasitics.tcl $(FLOW_MODE_SDCS)
 
 $(eval $(call flow_stage,6_1_fill,$(FLOW_RESULTS)/5_3_fillcell.odb,$(ROUTE_SETTINGS) $(ECO_INPUTS),RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_1_eco run))
 $(eval $(call flow_stage,6_final,$(FLOW_RESULTS)/6_1_fill.odb,$(ROUTE_SETTINGS) tools/final_extract.tcl,do-6_final.sdc do-6_report PRE_FINAL_REPORT_TCL=$(abspath tools/final_extract.tcl)))
@@ -202,3 +205,25 @@ flow-timing:
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
+
+# CLOCK TREE REPORT
+# The tree's cells by clock and kind, the trunk by net and the cells behind
+# each first-level gate, on any stage's database (TREE_STAGE).
+TREE_STAGE ?= 4_1_cts
+TREE_DIR := $(FLOW_WORK)/tree
+
+clock-tree-report: $(FLOW_RESULTS)/$(TREE_STAGE).odb
+	@mkdir -p $(TREE_DIR)
+	TREE_DB=$< TREE_REPORT=$(TREE_DIR)/$(TREE_STAGE).txt $(LAYPNR) -no_init -exit scripts/clock_tree_report.tcl \
+	  > $(TREE_DIR)/$(TREE_STAGE).log 2>&1 || (tail -5 $(TREE_DIR)/$(TREE_STAGE).log; exit 1)
+
+# POWER BEFORE ROUTING
+# Power of the tree-built layout on a workload's gate-level activity
+# (TREE_ACTIVITY, the activity.tcl of a power run on that netlist), with
+# wires estimated from placement, as a table for scripts/power_breakdown.py.
+tree-power: $(FLOW_RESULTS)/4_1_cts.odb
+	@test -f "$(TREE_ACTIVITY)" || { echo "FAIL tree-power: no activity file in TREE_ACTIVITY"; exit 1; }
+	@mkdir -p $(TREE_DIR)
+	TREE_POWER_DB=4_1_cts.odb TREE_POWER_ACTIVITY=$(abspath $(TREE_ACTIVITY)) TREE_POWER_TABLE=$(TREE_DIR)/power.tsv \
+	  $(ORFS) RUN_SCRIPT=$(abspath scripts/tree_power.tcl) RUN_LOG_NAME_STEM=tree_power run > $(TREE_DIR)/power.log 2>&1 \
+	  || (tail -5 $(TREE_DIR)/power.log; exit 1)
