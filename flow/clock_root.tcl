@@ -61,6 +61,29 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 puts "Clock roots: [llength $gates] unit gates at [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y] um"
 
+# Free-running registers of core_clk (reset and request synchronizers,
+# saturation flags, the run flag) stand in a block west of the gates, so the
+# root's own tree spans the gates and them and no more.
+set root_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
+set free {}
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"
+      && [$inst getName] ni [lmap gate $gates {$gate getName}]} {
+    lappend free $inst
+  }
+}
+set first_column [expr {([llength $gates] + $per_column - 1) / $per_column + 1}]
+set index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $free] {
+  set column [expr {$first_column + $index / 8}]
+  set row [expr {$index % 8 - 4}]
+  $inst setLocation [expr {$root_x - $column * $column_pitch}] [expr {$root_y + $row * $row_pitch}]
+  $inst setPlacementStatus PLACED
+  incr index
+}
+puts "Clock roots: [llength $free] free-running registers beside the gates"
+
 # Domain clock muxes by their pads
 foreach {mux pad} {
   u_core.u_clock_reset.u_tag_clock_mux.u_cell u_pad_tag_clk
@@ -76,4 +99,40 @@ foreach {mux pad} {
   puts "Clock roots: $mux at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
 }
 
+detailed_placement
+
+# TAG RESET SYNCHRONIZER
+# The tag domain's reset synchronizers are clocked in every tag cycle, so
+# they stand in the capture cluster by the tag_clk pad, with the capture
+# registers, rather than where their reset loads pull them.
+set cluster_x 0
+set cluster_y 0
+set cluster_count 0
+foreach inst [$block getInsts] {
+  if {[string match u_core.u_tag_rx.capture_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    set cluster_x [expr {$cluster_x + $x}]
+    set cluster_y [expr {$cluster_y + $y}]
+    incr cluster_count
+  }
+}
+if {$cluster_count == 0} {
+  utl::error FLW 643 "No tag capture registers under u_core.u_tag_rx"
+}
+set cluster_x [expr {$cluster_x / $cluster_count}]
+set cluster_y [expr {$cluster_y / $cluster_count}]
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_core.u_clock_reset.u_tag_reset_sync.stage* $name]
+      || [string match u_core.u_tag_rx.u_write_reset.stage* $name]} {
+    $inst setLocation $cluster_x $cluster_y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+}
+if {$moved == 0} {
+  utl::error FLW 644 "No tag reset synchronizer stages found"
+}
+puts "Clock roots: $moved tag reset synchronizer stages at [ord::dbu_to_microns $cluster_x] [ord::dbu_to_microns $cluster_y] um"
 detailed_placement

@@ -32,6 +32,10 @@ set ::clock_tree_built 1
 read_sdc -mode func $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 
+# The tree as built, before balancing and repair
+write_db $::env(RESULTS_DIR)/4_0_tree.odb
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 puts "Before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -49,6 +53,8 @@ check_placement -verbose
 source [file join [file dirname [info script]] modes.tcl]
 read_test_modes
 estimate_parasitics -placement
+balance_scan_legs shift scan_clk {u_core.u_clock_reset.u_tag_clock_mux.u_cell u_core.u_clock_reset.u_spi_clock_mux.u_cell}
+estimate_parasitics -placement
 
 puts "Before hold repair in every mode"
 report_mode_slack
@@ -64,3 +70,7 @@ report_clock_skew
 
 # The stage writes the constraints of the mode of commands.
 set_mode func
+
+# SPREAD OF THE BUILT TREE
+source [file join [file dirname [info script]] clock_check.tcl]
+clock_spread_check "the clock tree"

@@ -70,6 +70,24 @@ read_extracted 6_eco_0
 puts "Routed layout before the ECO"
 report_mode_slack
 report_limits $::env(REPORTS_DIR)/6_eco_limits_0.rpt
+source [file join $project_dir flow clock_check.tcl]
+clock_spread_check "detailed routing"
+
+# CLOCK NETS
+# The tree was balanced before routing and is judged as routed, so the ECO
+# repairs data paths only: every cell and net of the clock tree is held.
+set held 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr held
+    }
+  }
+  $net setDoNotTouch 1
+}
+puts "ECO: $held clock tree cells held"
 source $::env(FASTROUTE_TCL)
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 
@@ -174,6 +192,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
 if {$misses > 0 || $worst_hold < 0} {
   utl::warn FLW 661 "ECO: $misses limits missed and hold at $worst_hold ns after $rounds rounds"
 }
+
+clock_spread_check "the ECO"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
