@@ -325,3 +325,165 @@ reviewer's arithmetic, and the power runs of the routed layout replace it.
        the bank's enable includes the window.
      - Every bench run (first tag after reset with the gates closed),
        ``drain``.
+
+Review of the sync path
+-----------------------
+
+For release 1.1 the sync path changed: a sync that the loop takes as a
+correction one interval on passes the resampler as a narrow marker, and the
+tag receiver's read side clocks only while the FIFO holds entries
+(specification, sections "Tag receiver", "Resampler and occupancy builder" and
+"Clock gating"). One reviewer with only the requirements and the changed
+specification worked cases through it before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The output register is gated with the read pointer, so after the FIFO
+       empties its valid bit holds and one sync is read six times.
+     - high
+     - The valid bit clocks in every cycle. Only the read pointer, the output
+       data and the status group are gated.
+     - Every bench run (each sync reaches the loop once, exact rows); the
+       receiver bench ``receiver_tb``.
+   * - F2
+     - Entry storage gated by a core-side condition misses a write into an
+       empty FIFO.
+     - high
+     - The entries stay on the tag clock, each behind its own gate opened by
+       the write pointer.
+     - Every bench run (first tag after idle); ``make gating-fraction``.
+   * - F3
+     - A marker that leaves as soon as no tag is ahead of it overtakes a sync
+       still in the divider after a lost sync, which is then counted late.
+     - medium
+     - Markers leave only from the last slot, at the divider's fixed latency.
+     - Assertion ``marker_exact`` in the resampler; ``placement`` and
+       ``load_full`` exact rows (g2 full load 4.2775, as before).
+   * - F4
+     - An early marker moves the stop and start cuts by up to nine cycles, so
+       the counts of an acquisition change.
+     - low
+     - As F3.
+     - ``drain`` and ``load_full`` exact rows.
+   * - F5
+     - A sync behind another whose period correction is not yet written forms
+       its candidates with the old period, so its marker lands a pulse off.
+     - medium
+     - Such a sync goes through the divider.
+     - Assertion ``marker_exact``; ``placement`` (syncs alone, lost syncs).
+   * - F6
+     - The range test of the error in the loop's stage lengthens the loop
+       stage past the cycle.
+     - low
+     - The test sits in the stage after the loop.
+     - Sign-off slack at the slow corner.
+   * - F7
+     - The clock-gating text still said that the read side runs every cycle.
+     - low
+     - Text updated with the change.
+     - Text.
+
+Review of the clock tree and the receiver's gating
+--------------------------------------------------
+
+The tree was changed to a short trunk with the balancing delay behind the
+gates, and the receiver's read side to the gating above (specification,
+section "Clock tree"). One reviewer with only the requirements and the changed
+specification worked cases through both: the first tag into an empty FIFO, a
+soft tag reset, BIST entry and exit, scan shift through the new gates, hold at
+the fast corner across gated and free branches, and the idle power argument.
+The figures marked (est.) are the reviewer's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - BIST starts in the cycle in which the output register loads a sync, so
+       the closed receiver gate holds its valid bit for the whole run and the
+       loop could take the sync in every cycle.
+     - medium
+     - Open. The design was not changed in this round.
+     - Not covered: no bench run starts BIST against a sync read.
+   * - R2
+     - In shift mode the test inputs of the tag and SPI clock muxes hang on
+       the core tree early, so their domains end about 1 ns before the core
+       registers (est.), over the 800 ps bound.
+     - medium
+     - The test inputs are kept off the tree while it is built and joined at
+       the pad's net afterwards, through a buffer by the root and a delay
+       chain sized to the latest core sink in shift mode.
+     - ``make clock-skew`` in shift mode at each corner.
+   * - R3
+     - With scan_en opening the gate shared by port A's clock and the read
+       data register, the macros could see clock edges during shift.
+     - medium
+     - Open. Not changed and not checked in this round.
+     - Scan shift simulation passes; no assertion on the macro pins.
+   * - R4
+     - A chain of delay cells balanced at the slow corner ends early at the
+       fast corner, since delay cells and buffers scale differently.
+     - medium
+     - The chains end in a buffer of the driver's strength, and the spread is
+       measured at both corners after the tree, the route and the ECO.
+     - Flow spread checks; ``make clock-skew`` at every corner.
+   * - R5
+     - A detour test against the pins' half-perimeter stops the flow on a
+       large leaf net that has no detour.
+     - medium
+     - The routed length is held to 1.5 times the pins' shortest spanning tree
+       plus 50 um, which bounds the Steiner length.
+     - The test run on the routed database of release 1.0 flags the 2,399 um
+       hub leaf net among 8.
+   * - R6
+     - The status group (high-water mark, invalid count, overflow sum) could
+       lose a count once the read gate closes.
+     - medium
+     - The status group has its own gate, open while a read, a fill level or
+       an overflow step has yet to settle.
+     - ``receiver_tb`` (high-water mark and invalid count across START with
+       the FIFO empty). Two terms of the status gate survive their removal in
+       the bench and are listed as a weakness.
+   * - R7
+     - No row of the gating table covers the register file.
+     - medium
+     - The table lists the register file's group gates and their enables.
+     - Text; ``load_idle`` power by unit.
+   * - R8
+     - The gates that stay open in idle carry balancing delay that runs in
+       every cycle.
+     - low
+     - Those gates take their share on one chain ahead of them with the
+       free-running registers.
+     - ``load_idle`` power by unit and the tree report.
+   * - R9
+     - The entries' write was called an enable in one place and a gate in
+       another, and the cluster list left out the write side's reset
+       synchronizer and the overflow count.
+     - low
+     - Text corrected.
+     - Text.
+   * - R10
+     - The power table gave the idle limit as 7.5 mW, from the plan's estimate.
+     - low
+     - The limit is 15% of the full-load cells of the same layout.
+     - ``make power-ratios``.
+   * - R11
+     - Some floorplan figures of the specification are stale against the
+       frozen die.
+     - low
+     - Open. Not recomputed in this round.
+     - Not covered.

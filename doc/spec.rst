@@ -951,8 +951,17 @@ balancing delay behind the gates that stop:
   there ends in a buffer that drives the subtree. The latest subtrees, those
   of the far banks on both arms of the L, set the target.
 - Free-running registers. The reset and request synchronizers, the
-  saturation flags and the run flag of ``core_clk`` are clocked in every cycle
-  and take their share of the balancing delay on a branch of their own.
+  saturation flags and the run flag of ``core_clk`` are clocked in every cycle.
+  They stand in a block beside the unit gates, so the root's own tree spans
+  only the gates and them. The unit gates that stay open in idle (receiver,
+  loop, resampler, occupancy and counters) take their share of the balancing
+  delay on one chain ahead of them, together with these registers, rather
+  than one chain each.
+- Test legs. The core clock reaches the test inputs of the tag and SPI clock
+  muxes through a gate opened by ``test_mode``, which stands with the unit
+  gates, so the 3 mm leg to the tag pad's corner is still in functional use.
+  In shift mode a delay chain before each mux input brings its domain to the
+  latest core register.
 - ``tag_clk``. The capture register, the write pointer, the overflow count,
   the read-pointer synchronizers and both reset synchronizers of the tag
   domain (the domain's own and the FIFO write side's) stand in one cluster by
@@ -960,11 +969,14 @@ balancing delay behind the gates that stop:
   it.
   The balancing delay of the free-running cluster is the difference to the
   entry gates' subtrees, a few hundred picoseconds.
-- Routing. Clock nets from the root to the leaf drivers are routed with a
-  non-default rule of double width and spacing. After global and detailed
-  routing, each clock net's routed length is compared with the half-perimeter
-  of its pins, and the flow stops on a net routed more than twice that length
-  and 100 um over it, since such a detour moves its sinks' arrival.
+- Routing. The root's nets are routed with a non-default rule of double
+  width and spacing. With the rule on every level, or on the upper half of
+  the levels, the router took 15 to 17 subtree nets in the hub two to seven
+  times round their pins, so the subtrees route without it. After detailed
+  routing each clock net's routed length is compared with the shortest
+  rectilinear spanning tree of its pins, which is at most 1.5 times their
+  Steiner length, and the flow stops on a net routed more than 1.5 times that
+  length and 50 um over it, since such a detour moves its sinks' arrival.
 - Checks in the flow. The spread is measured after the tree, after detailed
   routing and after the ECO, at the slow and fast corners, and the flow stops
   where it is over the bound. The ECO stage leaves clock nets alone.
