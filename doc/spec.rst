@@ -975,8 +975,9 @@ balancing delay behind the gates that stop:
   times round their pins, so the subtrees route without it. After detailed
   routing each clock net's routed length is compared with the shortest
   rectilinear spanning tree of its pins, which is at most 1.5 times their
-  Steiner length, and the flow stops on a net routed more than 1.5 times that
-  length and 50 um over it, since such a detour moves its sinks' arrival.
+  Steiner length. A net routed more than 1.5 times that length and 50 um over
+  it is listed as a detour at that stage, and the spread check on the
+  extracted layout decides whether its sinks' arrival moved too far.
 - Checks in the flow. The spread is measured after the tree, after detailed
   routing and after the ECO, at the slow and fast corners, and the flow stops
   where it is over the bound. The ECO stage leaves clock nets alone.
