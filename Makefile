@@ -82,10 +82,17 @@ early: $(FLOW_RESULTS)/3_5_place_dp.odb
 # Rebuilds the layout to GDS from the sources, runs the sign-off command on it,
 # then the project's own checks. Every step runs, and the target fails if any
 # of them failed; the open items stand in tb/pending.
+# The sign-off command and our own checks read the same final layout and run
+# side by side; the command's report is printed when both are done.
+SIGNOFF_THREADS := 8
+SIGNOFF_ARGS ?=
+
 signoff: packages gds
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	@status=0; mkdir -p build; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 & command=$$!; \
 	$(MAKE) --no-print-directory -k checks checks-sim || status=1; \
+	wait $$command || status=1; \
+	cat build/signoff.log; \
 	exit $$status
 
 # PACKAGES
