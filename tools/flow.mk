@@ -107,7 +107,7 @@ $(eval $(call flow_stage,5_3_fillcell,$(FLOW_RESULTS)/5_2_route.odb,$(ROUTE_SETT
 # flow/eco.tcl repairs the routed layout on extracted parasitics in every mode
 # and writes it as the filled database that the final report reads, in place
 # of the flow's own density fill.
-ECO_INPUTS := flow/eco.tcl flow/clock_check.tcl flow/modes.tcl flow/fastroute.tcl flow/row_capacity.tcl scripts/extract_parasitics.tcl $(FLOW_MODE_SDCS)
+ECO_INPUTS := flow/eco.tcl flow/clock_check.tcl flow/clock_balance.tcl flow/modes.tcl flow/fastroute.tcl flow/row_capacity.tcl scripts/extract_parasitics.tcl $(FLOW_MODE_SDCS)
 
 $(eval $(call flow_stage,6_1_fill,$(FLOW_RESULTS)/5_3_fillcell.odb,$(ROUTE_SETTINGS) $(ECO_INPUTS),RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_1_eco run))
 $(eval $(call flow_stage,6_final,$(FLOW_RESULTS)/6_1_fill.odb,$(ROUTE_SETTINGS) tools/final_extract.tcl,do-6_final.sdc do-6_report PRE_FINAL_REPORT_TCL=$(abspath tools/final_extract.tcl)))
