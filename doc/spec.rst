@@ -979,8 +979,12 @@ balancing delay behind the gates that stop:
   it is listed as a detour at that stage, and the spread check on the
   extracted layout decides whether its sinks' arrival moved too far.
 - Checks in the flow. The spread is measured after the tree, after detailed
-  routing and after the ECO, at the slow and fast corners, and the flow stops
-  where it is over the bound. The ECO stage leaves clock nets alone.
+  routing and after the ECO, at the slow and fast corners. The flow stops
+  after the tree and after the ECO where it is over the bound. Routed wires
+  load the long subtrees more than the placement's estimate, so where the
+  routed spread is over, the ECO balances the tree again on the extracted
+  layout with delay cells that it routes. Its timing repair holds every cell
+  and net of the tree.
 
 Hold across branches. A register behind a gate and one on a free-running
 branch see the same balancing delay at each corner only to within the delay

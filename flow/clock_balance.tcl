@@ -7,7 +7,7 @@
 # with its unit. Free-running registers get theirs on a branch of their own.
 # Delays are added in rounds on fresh timing towards the latest sink before
 # balancing, and a chain that overshoots it is taken out again.
-set balance_clocks {core_clk tag_clk}
+set ::balance_clock_names {core_clk tag_clk}
 
 # Delays at the slow corner as the cells come out in a chain, with the slow
 # edges that delay cells pass on, taken on the high side so that a round
@@ -18,7 +18,6 @@ set balance_clocks {core_clk tag_clk}
 set ::balance_driver {sg13g2_buf_4 0.25}
 set ::balance_small {sg13g2_buf_2 0.14}
 set ::balance_cells {sg13g2_dlygate4sd3_1 0.95 sg13g2_dlygate4sd1_1 0.42 sg13g2_buf_2 0.20}
-set balance_rounds 6
 set ::balance_floor_ns 0.100
 set ::balance_overshoot_ns 0.030
 set ::balance_chains [dict create]
@@ -237,66 +236,77 @@ proc balance_net {name added target} {
   }
 }
 
-for {set round 1} {$round <= $balance_rounds} {incr round} {
-  set before $::balance_added
-  foreach clock $balance_clocks {
-    balance_walk $clock
-    set latest [dict create]
-    set has_gate [dict create]
-    set quiet [dict create]
-    set ::balance_sink_times $sinks
-    set times [dict values $sinks]
-    # The target is the latest sink before any balancing, held for every
-    # round, so that a chain that comes out long does not move it.
-    if {![info exists targets($clock)]} {
-      set targets($clock) [tcl::mathfunc::max {*}$times]
-    }
-    set target $targets($clock)
-    set early [tcl::mathfunc::min {*}$times]
-    foreach root [dict keys $loads] {
-      balance_below $root
-    }
-    puts [format "Clock balance round %d %s: %d sinks from %.3f to %.3f ns, target %.3f ns" \
-      $round $clock [llength $times] $early [tcl::mathfunc::max {*}$times] $target]
-    foreach source [get_property [get_clocks $clock] sources] {
-      set root [get_full_name $source]
-      if {[dict exists $loads $root]} {
-        balance_net $root 0 $target
+# ROUNDS
+# On the tree as built, rounds run on placement estimates until no chain is
+# added. On a routed layout one pass runs on the extracted parasitics, and the
+# ECO that calls it routes the new cells.
+proc balance_clocks {rounds placed} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set before $::balance_added
+    foreach clock $::balance_clock_names {
+      balance_walk $clock
+      set latest [dict create]
+      set has_gate [dict create]
+      set quiet [dict create]
+      set ::balance_sink_times $sinks
+      set times [dict values $sinks]
+      # The target is the latest sink before any balancing, held for every
+      # round, so that a chain that comes out long does not move it.
+      if {![info exists targets($clock)]} {
+        set targets($clock) [tcl::mathfunc::max {*}$times]
       }
-    }
-  }
-  puts "Clock balance round $round: [expr {$::balance_added - $before}] cells added"
-  detailed_placement
-  estimate_parasitics -placement
-
-  # A chain whose subtree now ends past the target came out longer than its
-  # table delays. It is taken out again and its net left to the nets below.
-  set removed 0
-  foreach clock $balance_clocks {
-    balance_walk $clock
-    set latest [dict create]
-    set has_gate [dict create]
-    set quiet [dict create]
-    foreach name [dict keys $::balance_chains] {
-      if {![dict exists $loads $name]} continue
-      if {[balance_below $name] > $targets($clock) + $::balance_overshoot_ns} {
-        set cells [get_cells [dict get $::balance_chains $name]]
-        if {[llength $cells] == [llength [dict get $::balance_chains $name]] && [llength $cells] > 0} {
-          remove_buffers $cells
-          incr removed [llength $cells]
-          lappend ::balance_banned $name
-          dict unset ::balance_chains $name
+      set target $targets($clock)
+      set early [tcl::mathfunc::min {*}$times]
+      foreach root [dict keys $loads] {
+        balance_below $root
+      }
+      puts [format "Clock balance round %d %s: %d sinks from %.3f to %.3f ns, target %.3f ns" \
+        $round $clock [llength $times] $early [tcl::mathfunc::max {*}$times] $target]
+      foreach source [get_property [get_clocks $clock] sources] {
+        set root [get_full_name $source]
+        if {[dict exists $loads $root]} {
+          balance_net $root 0 $target
         }
       }
     }
-  }
-  set ::balance_chains [dict create]
-  if {$removed > 0} {
-    puts "Clock balance round $round: $removed cells taken out again"
+    puts "Clock balance round $round: [expr {$::balance_added - $before}] cells added"
+    if {!$placed} {
+      # On a routed layout the caller legalizes, routes and extracts.
+      set ::balance_chains [dict create]
+      break
+    }
     detailed_placement
     estimate_parasitics -placement
+
+    # A chain whose subtree now ends past the target came out longer than its
+    # table delays. It is taken out again and its net left to the nets below.
+    set removed 0
+    foreach clock $::balance_clock_names {
+      balance_walk $clock
+      set latest [dict create]
+      set has_gate [dict create]
+      set quiet [dict create]
+      foreach name [dict keys $::balance_chains] {
+        if {![dict exists $loads $name]} continue
+        if {[balance_below $name] > $targets($clock) + $::balance_overshoot_ns} {
+          set cells [get_cells [dict get $::balance_chains $name]]
+          if {[llength $cells] == [llength [dict get $::balance_chains $name]] && [llength $cells] > 0} {
+            remove_buffers $cells
+            incr removed [llength $cells]
+            lappend ::balance_banned $name
+            dict unset ::balance_chains $name
+          }
+        }
+      }
+    }
+    set ::balance_chains [dict create]
+    if {$removed > 0} {
+      puts "Clock balance round $round: $removed cells taken out again"
+      detailed_placement
+      estimate_parasitics -placement
+    }
+    if {$::balance_added == $before} break
   }
-  if {$::balance_added == $before} break
 }
 
 # SCAN LEGS

@@ -1,9 +1,10 @@
 # CLOCK CHECKS IN THE FLOW
 # The specification bounds the spread of every clock's sinks at 300 ps in each
-# mode and at each corner, and the flow stops at the stage that breaks it, so
-# that a tree or a route that misses is not carried on to sign-off. The late
-# arrival at the slow corner and the early one at the fast corner are read
-# on the parasitics of the stage.
+# mode and at each corner. The flow stops after the tree and after the ECO
+# where it is over, so that a tree that misses is not routed and a layout
+# that misses is not carried on to sign-off. After detailed routing it is
+# read and the ECO balances it again. The late arrival at the slow corner and
+# the early one at the fast corner are read on the parasitics of the stage.
 set ::clock_spread_bound_ns 0.300
 set ::clock_spread_clocks {core_clk tag_clk}
 
@@ -21,8 +22,9 @@ proc clock_sink_pins {clock} {
   return $sinks
 }
 
-proc clock_spread_check {stage} {
-  set failed 0
+# Worst spread over the clocks and both corners, with one line for each clock
+proc clock_spread_worst {stage} {
+  set worst 0.0
   foreach clock $::clock_spread_clocks {
     set late {}
     set early {}
@@ -41,11 +43,13 @@ proc clock_spread_check {stage} {
     set fast [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]
     puts [format "Clock spread after %s: %s %d sinks, %.3f ns late (slow), %.3f ns early (fast), bound %.3f ns" \
       $stage $clock [llength $late] $slow $fast $::clock_spread_bound_ns]
-    if {$slow > $::clock_spread_bound_ns || $fast > $::clock_spread_bound_ns} {
-      set failed 1
-    }
+    set worst [expr {max($worst, $slow, $fast)}]
   }
-  if {$failed} {
+  return $worst
+}
+
+proc clock_spread_check {stage} {
+  if {[clock_spread_worst $stage] > $::clock_spread_bound_ns} {
     utl::error FLW 652 "Clock spread after $stage is over the specification's bound"
   }
 }

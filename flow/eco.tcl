@@ -71,31 +71,41 @@ puts "Routed layout before the ECO"
 report_mode_slack
 report_limits $::env(REPORTS_DIR)/6_eco_limits_0.rpt
 source [file join $project_dir flow clock_check.tcl]
-clock_spread_check "detailed routing"
+source [file join $project_dir flow clock_balance.tcl]
+set spread [clock_spread_worst "detailed routing"]
 
 # CLOCK NETS
-# The tree was balanced before routing and is judged as routed, so the ECO
-# repairs data paths only: every cell and net of the clock tree is held.
-set held 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      [$iterm getInst] setDoNotTouch 1
-      incr held
+# Routed wires load long subtrees more than the placement's estimate did,
+# so the tree is balanced again on the extracted layout in each round where
+# the spread is over, by delay cells that the round then routes. The repair
+# itself changes data paths only: every cell and net of the clock tree is
+# held while it runs.
+proc hold_clock_tree {hold} {
+  if {!$hold} {
+    foreach object $::clock_held {
+      $object setDoNotTouch 0
+    }
+    set ::clock_held {}
+    return 0
+  }
+  set ::clock_held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend ::clock_held $inst
+      }
+    }
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend ::clock_held $net
     }
   }
-  $net setDoNotTouch 1
+  return [llength $::clock_held]
 }
-puts "ECO: $held clock tree cells held"
-source $::env(FASTROUTE_TCL)
-source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 
-# ROUNDS
-# New wires bring new loads, so a round of repair, routing and extraction is
-# repeated while a limit or hold is still missed. The setup misses at the
-# output ports against their budget are beyond reach of the repair and do not
-# count.
 set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {
 
@@ -112,10 +122,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
     dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
   }
 
+  # Clock balance
+  if {$spread > $::clock_spread_bound_ns} {
+    balance_clocks 1 0
+  }
+
   # Repair
+  puts "ECO round $round: [hold_clock_tree 1] clock tree cells and nets held"
   repair_design_helper
   repair_timing_helper -setup
   repair_timing_helper -hold
+  hold_clock_tree 0
 
   # Only new, resized and moved cells are legalized: the others are locked
   # meanwhile, and set free again after.
@@ -185,7 +202,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   puts "Routed layout after ECO round $round"
   set worst_hold [report_mode_slack]
   set misses [report_limits $::env(REPORTS_DIR)/6_eco_limits_$round.rpt]
-  if {$misses == 0 && $worst_hold >= 0} {
+  set spread [clock_spread_worst "ECO round $round"]
+  if {$misses == 0 && $worst_hold >= 0 && $spread <= $::clock_spread_bound_ns} {
     break
   }
 }
