@@ -123,7 +123,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   # Clock balance
+  # The free-running registers stand in the root's clusters beside the unit
+  # gates, and a chain shared with the gates open in idle is held back by the
+  # latest of them. Here every early branch takes its own delay.
   if {$spread > $::clock_spread_bound_ns} {
+    set ::balance_busy_gates {}
     balance_clocks 1 0
   }
 
