@@ -980,7 +980,10 @@ balancing delay behind the gates that stop:
   extracted layout decides whether its sinks' arrival moved too far.
 - Checks in the flow. The spread is measured after the tree, after detailed
   routing and after the ECO, at the slow and fast corners. The flow stops
-  after the tree and after the ECO where it is over the bound. Routed wires
+  after the tree where it is over the bound. After the ECO it warns, and the
+  project's clock-spread check on the sign-off extraction fails the layout,
+  because the balance on the routed layout does not yet converge (release
+  1.1: 0.525 ns after routing, about 0.4 ns after the ECO). Routed wires
   load the long subtrees more than the placement's estimate, so where the
   routed spread is over, the ECO balances the tree again on the extracted
   layout with delay cells that it routes. Its timing repair holds every cell
