@@ -514,28 +514,35 @@ module resampler
   assign marker_quotient = grid_period == '0 ? 64'd0 : 64'(marker_offset) / 64'(grid_period);
   assign queue_fill = queue_write - queue_read;
 
+  // The four-state reset run saw these signals unknown in its first six core
+  // cycles, so the checks below wait for known values and a released reset.
+  logic checks_known;
+
+  assign checks_known = core_rst_n === 1'b1
+                        && !$isunknown({sync_valid, align_valid[GRID_DELAY], marker_out, divided_out, marker_slot, queue_fill});
+
   // A marker's pulse is the divider's: its offset is in range, and the whole
   // quotient added to the grid's first pulse gives the pulse.
   marker_exact: assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!checks_known)
     marker_entry |-> !marker_offset[43] && marker_quotient < 64'd1024
                      && sync_pulse == grid_pulse + 32'(marker_quotient)
   );
 
   sync_slot_free: assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!checks_known)
     !(sync_valid && align_valid[GRID_DELAY])
   );
 
   one_placed_at_a_time: assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!checks_known)
     !(marker_out && divided_out)
   );
 
   // The queue holds the pulse of every marker in flight and no other, and
   // never more than three of them.
   queue_bound: assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!checks_known)
     $countones(marker_slot) <= QUEUE_DEPTH - 1 && 32'(queue_fill) == $countones(marker_slot)
   );
 `endif
