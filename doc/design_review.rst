@@ -426,7 +426,9 @@ The figures marked (est.) are the reviewer's.
      - The test inputs are kept off the tree while it is built and joined at
        the pad's net afterwards, through a buffer by the root and a delay
        chain sized to the latest core sink in shift mode.
-     - ``make clock-skew`` in shift mode at each corner.
+     - ``make clock-skew`` in shift mode at each corner. It fails on release
+       1.1 at 0.976 ns (slow): the legs were balanced at the tree stage and
+       the ECO moved the core registers later.
    * - R3
      - With scan_en opening the gate shared by port A's clock and the read
        data register, the macros could see clock edges during shift.

@@ -30,6 +30,10 @@ closing            sign-off on the      -0.079    -0.149     +0.110   not read  
                    final GDS
 release            sign-off from a      +0.129    0          +0.105   1,236 tracks on 918   0        962,356 um2, 52.3% of the L
                    clean checkout                                       edges, none short
+idle_tree          tree stage, runs     +0.349    0          +0.100   not run               not run  see record
+                   d to q
+release_1_1        sign-off of          +0.072    0          +0.100   not read              0        1,044,909 um2, 56.8% of the L
+                   078be81
 =================  ===================  ========  =========  =======  ====================  =======  ===========================
 
 For ``first_route`` the WNS is between registers at the slow corner, the TNS
@@ -70,3 +74,8 @@ The ``release`` row is the sign-off command's run on the layout built from a
 clean checkout of commit 5cbff9b: setup between registers and at every port at
 the slow corner, hold at the fast corner, and the global router's overflow
 before detailed routing. Its DRC count is the sign-off command's.
+
+For ``idle_tree`` the figures are the tree stage's on the RTL of release 1.1
+(run q); the record compares the tree variants on the tree stage's estimates.
+``release_1_1`` gives the sign-off command's worst setup and hold over every
+mode and corner.
