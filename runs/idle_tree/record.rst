@@ -202,3 +202,30 @@ spread check stopped the tree stage at 0.365 ns; with the non-default rule
 on every level 15 clock nets and with it on half the levels 17 came out of
 routing two to seven times longer than their pins' spanning tree, all
 subtree nets crossing the hub.
+
+Routed result and what limits idle
+----------------------------------
+
+On the routed layout of release 1.1 (``runs/release_1_1``) idle standard
+cells came to 6.04 mW, 18.9% of the 31.97 mW full load (release 1.0: 6.93 mW,
+22.9%). The resampler fell by 1.06 mW and the trunk by 0.33 mW, while the
+loop (+0.26), the occupancy builder (+0.20), the receiver (+0.10) and the
+register file (+0.07) gained. The clock sources that run in every idle cycle
+show why: the resampler's unit gate drives 97 tree cells (0.65 mW), the
+receiver's 87 (0.36 mW), the loop's 67 (0.36 mW) and the occupancy
+builder's 79 (0.33 mW), most of them balancing chains for the shallow
+registers behind those gates, which must wait for the deep stage gates'
+subtrees. What limits idle is therefore the balancing delay behind the gates
+that stay open. Putting the shallow registers of those units behind their own
+group gates, or giving the deep subtrees less insertion delay, is the next
+step; neither was built.
+
+The spread on the sign-off extraction is 0.321 ns on ``core_clk`` (0.215 ns
+after the tree, 0.525 ns after detailed routing on the flow's own reading).
+Routed wires load the long subtrees more than the placement's estimate, and
+the balance that the ECO runs again on the extracted layout added cells in
+each round without bringing the spread down (0.419, 0.419 and 0.390 ns):
+both the earliest and the latest sinks moved later by about 0.13 ns a round,
+which was not diagnosed. The scan legs were balanced at the tree stage only,
+so the ECO's later core leaves ``scan_clk`` at 0.976 ns in shift mode. The
+new cells also raised utilization to 56.8%.
