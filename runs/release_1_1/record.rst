@@ -105,7 +105,11 @@ Clock tree
 ``clock_tree.txt`` is ``make clock-tree-report TREE_STAGE=6_final``: on
 ``core_clk`` 10 trunk cells on 33 nets with 2.6 mm of wire (release 1.0: 69
 cells, 105 nets, 17.4 mm), 14 free-running, 1,606 inner, 916 leaf drivers and
-1,547 balancing cells (release 1.0: 2,220 in all). The flow's own spread
+1,547 balancing cells (release 1.0: 2,220 in all;
+``clock_tree_release_1_0.txt`` is the same report on release 1.0's final
+database). The ``tag_clk`` tree in idle, from its domain mux, takes 0.629 mW
+with 61 tree cells, 16 entry gates and 64 registers (release 1.0: 0.663 mW
+with 93 tree cells). The flow's own spread
 readings for ``core_clk`` at the slow corner were 0.215 ns after the tree,
 0.525 ns after detailed routing and 0.390 ns after the ECO; the clock check on
 the sign-off extraction reads 0.321 ns.
