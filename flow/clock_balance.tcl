@@ -317,12 +317,11 @@ proc balance_clocks {rounds placed} {
 proc balance_scan_legs {mode clock muxes} {
   set_mode $mode
 
-  # A mux input that shares a free-running branch comes after that branch's
-  # balancing delay, which can leave its domain later than the core. Such an
-  # input is moved up the branch to a tap of the same polarity that is early
-  # enough, and the rounds below make up the rest.
-  set block [ord::get_db_block]
-
+  # The tree builder balances the leg to the tag mux against the leg to the
+  # SPI mux, so both cross the chip, and a leg may end past the core. Such a
+  # leg is left as it is: moved up to the test-mode gate, with a line of
+  # strong buffers across the chip, the tag domain came out 0.5 ns later
+  # still. The rounds below delay a leg that ends early.
   balance_walk $clock
   set core $sinks
   foreach mux $muxes {
@@ -332,42 +331,6 @@ proc balance_scan_legs {mode clock muxes} {
     }
   }
   set target [tcl::mathfunc::max {*}[dict values $core]]
-  foreach mux $muxes {
-    balance_walk $clock [get_pins $mux/X]
-    set over [expr {[tcl::mathfunc::max {*}[dict values $sinks]] - $target}]
-    if {$over <= $::balance_floor_ns} continue
-    set leg [get_pins $mux/A1]
-    set leg_arrival [get_property $leg arrival_max_rise]
-    set pin $leg
-    set tap ""
-    while {$tap eq ""} {
-      set driver [get_pins -quiet -of_objects [$pin net] -filter "direction==output"]
-      if {[llength $driver] != 1} break
-      set inputs [get_pins -quiet -of_objects [$driver instance] -filter "direction==input"]
-      set arrival [get_property $driver arrival_max_rise]
-      if {$arrival <= $leg_arrival - $over} {
-        set tap $driver
-        break
-      }
-      if {[llength $inputs] != 1} break
-      set pin $inputs
-    }
-    if {$tap eq ""} {
-      utl::error FLW 645 "Scan leg $mux: no tap early enough on its branch"
-    }
-    set iterm [[$block findInst $mux] findITerm A1]
-    $iterm disconnect
-    $iterm connect [$block findNet [get_full_name [$tap net]]]
-
-    # A buffer by the tap drives the long way to the mux, so the branch
-    # keeps its own load and timing.
-    set tap_inst [$block findInst [get_full_name [$tap instance]]]
-    lassign [$tap_inst getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $mux/A1] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clock_balance -net_name clock_balance_net
-    puts [format "Scan leg %s: %.3f ns past the core, moved to %s at %.3f ns" $mux $over [get_full_name $tap] $arrival]
-  }
   estimate_parasitics -placement
   for {set round 1} {$round <= 4} {incr round} {
     set added 0

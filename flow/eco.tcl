@@ -106,6 +106,16 @@ proc hold_clock_tree {hold} {
   return [llength $::clock_held]
 }
 
+# HOLD MARGIN
+# The tree stage pads hold to 0.1 ns on placement estimates, since routing
+# moves it. Here the parasitics are the sign-off extraction's, so a smaller
+# margin serves. With 0.1 ns the repair put in 1,729 buffers in one round to
+# lift 11 ends from 0.078 to 0.1 ns.
+set ::env(HOLD_SLACK_MARGIN) 0.05
+
+# Rounds go on until the spread is 20 ps inside the bound, so that the
+# sign-off extraction's own reading keeps clear of it.
+set spread_aim [expr {$::clock_spread_bound_ns - 0.020}]
 set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {
 
@@ -126,7 +136,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # The free-running registers stand in the root's clusters beside the unit
   # gates, and a chain shared with the gates open in idle is held back by the
   # latest of them. Here every early branch takes its own delay.
-  if {$spread > $::clock_spread_bound_ns} {
+  if {$spread > $spread_aim} {
     set ::balance_busy_gates {}
     balance_clocks 1 0
   }
@@ -207,7 +217,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set worst_hold [report_mode_slack]
   set misses [report_limits $::env(REPORTS_DIR)/6_eco_limits_$round.rpt]
   set spread [clock_spread_worst "ECO round $round"]
-  if {$misses == 0 && $worst_hold >= 0 && $spread <= $::clock_spread_bound_ns} {
+  if {$misses == 0 && $worst_hold >= 0 && $spread <= $spread_aim} {
     break
   }
 }
@@ -215,13 +225,8 @@ if {$misses > 0 || $worst_hold < 0} {
   utl::warn FLW 661 "ECO: $misses limits missed and hold at $worst_hold ns after $rounds rounds"
 }
 
-# The spread after the ECO is reported, and the project's clock-spread check
-# on the sign-off extraction fails the layout where it is over. The flow goes
-# on to the GDS, since the balance on the routed layout does not yet bring
-# it under the bound (see the specification, section "Clock tree").
-if {[clock_spread_worst "the ECO"] > $::clock_spread_bound_ns} {
-  utl::warn FLW 655 "Clock spread after the ECO is over the specification's bound"
-}
+# The flow stops where the spread after the ECO is over the bound.
+clock_spread_check "the ECO"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
