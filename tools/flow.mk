@@ -83,8 +83,10 @@ place: $(FLOW_RESULTS)/3_5_place_dp.odb
 
 # CLOCK TREE, ROUTING AND FINISH
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it, and
-# CTS_ARGS replaces the flow's own options, so the cluster size and buffer
-# distance of flow/route.mk are repeated here. -no_insertion_delay makes it
+# CTS_ARGS replaces the flow's own options, so the cluster size of
+# flow/route.mk is repeated here. It needs no distance between buffers on
+# this kit and picks its own (flow/route.mk says why none is given).
+# -no_insertion_delay makes it
 # build each gate's tree on its own and leave the time behind the gates out,
 # so the unit gates stay a few buffers from the pad; flow/clock_balance.tcl
 # then puts the balancing delay behind them. The non-default rule goes on the
@@ -94,11 +96,10 @@ place: $(FLOW_RESULTS)/3_5_place_dp.odb
 CTS_MAX_SKEW := 0.25
 CTS_OPTIONS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $(call flow_variable,CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $(call flow_variable,CTS_BUF_DISTANCE) \
   -max_skew $(CTS_MAX_SKEW) -no_insertion_delay -apply_ndr root_only
 ROUTE_SETTINGS := flow/route.mk
 
-$(eval $(call flow_stage,4_1_cts,$(FLOW_RESULTS)/3_5_place_dp.odb,$(ROUTE_SETTINGS) flow/clock_root.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_check.tcl flow/modes.tcl $(FLOW_MODE_SDCS),do-4_1_cts do-4_cts 'CTS_ARGS=$$(CTS_OPTIONS)',$(CTS_MAX_SKEW)))
+$(eval $(call flow_stage,4_1_cts,$(FLOW_RESULTS)/3_5_place_dp.odb,$(ROUTE_SETTINGS) flow/clock_root.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_check.tcl flow/modes.tcl $(FLOW_MODE_SDCS),do-4_1_cts do-4_cts 'CTS_ARGS=$$(CTS_OPTIONS)',$(CTS_OPTIONS)))
 $(eval $(call flow_stage,5_1_grt,$(FLOW_RESULTS)/4_1_cts.odb,$(ROUTE_SETTINGS) flow/fastroute.tcl flow/row_capacity.tcl,do-5_1_grt))
 $(eval $(call flow_stage,5_2_route,$(FLOW_RESULTS)/5_1_grt.odb,$(ROUTE_SETTINGS) flow/route_check.tcl flow/clock_check.tcl,do-5_2_route))
 $(eval $(call flow_stage,5_3_fillcell,$(FLOW_RESULTS)/5_2_route.odb,$(ROUTE_SETTINGS),do-5_3_fillcell do-5_route do-5_route.sdc))
