@@ -944,12 +944,16 @@ balancing delay behind the gates that stop:
   pad to the unit gates the trunk is a few buffers and a few hundred microns
   of wire, with no balancing delay.
 - Subtrees. The tree builder builds the tree behind each gate on its own,
-  balanced within itself, without counting the time behind the gates below.
+  balanced within itself, without counting the time behind the gates below,
+  and spaces its buffers as it finds best. Told to keep them 100 um apart, it
+  made long branches of small steps, and the resampler's deepest stage ended
+  3.65 ns after the pad against about 2.5 ns for most units. On its own
+  spacing every unit ends within about 2.7 ns at the slow corner.
 - Balancing. Each subtree that ends early is then delayed at the highest net
   where all of it is early and that carries a clock only while its gate is
   open, normally right behind the unit or group gate. A chain of delay cells
-  there ends in a buffer that drives the subtree. The latest subtrees, those
-  of the far banks on both arms of the L, set the target.
+  there ends in a buffer that drives the subtree. The latest subtree sets the
+  target (the loop's grid stage on the trial layouts).
 - Free-running registers. The reset and request synchronizers, the
   saturation flags and the run flag of ``core_clk`` are clocked in every cycle.
   They stand in a block beside the unit gates, so the root's own tree spans
@@ -960,8 +964,10 @@ balancing delay behind the gates that stop:
 - Test legs. The core clock reaches the test inputs of the tag and SPI clock
   muxes through a gate opened by ``test_mode``, which stands with the unit
   gates, so the 3 mm leg to the tag pad's corner is still in functional use.
-  In shift mode a delay chain before each mux input brings its domain to the
-  latest core register.
+  The tree builder balances the two legs against each other, so both cross
+  the chip and the tag domain ends up to 0.5 ns after the core in shift mode,
+  inside that mode's bound of 0.8 ns. A leg that ends early gets a delay
+  chain before its mux input.
 - ``tag_clk``. The capture register, the write pointer, the overflow count,
   the read-pointer synchronizers and both reset synchronizers of the tag
   domain (the domain's own and the FIFO write side's) stand in one cluster by
@@ -979,15 +985,15 @@ balancing delay behind the gates that stop:
   it is listed as a detour at that stage, and the spread check on the
   extracted layout decides whether its sinks' arrival moved too far.
 - Checks in the flow. The spread is measured after the tree, after detailed
-  routing and after the ECO, at the slow and fast corners. The flow stops
-  after the tree where it is over the bound. After the ECO it warns, and the
-  project's clock-spread check on the sign-off extraction fails the layout,
-  because the balance on the routed layout does not yet converge (release
-  1.1: 0.525 ns after routing, about 0.4 ns after the ECO). Routed wires
-  load the long subtrees more than the placement's estimate, so where the
-  routed spread is over, the ECO balances the tree again on the extracted
-  layout with delay cells that it routes. Its timing repair holds every cell
-  and net of the tree.
+  routing and after the ECO, at the slow and fast corners, and the flow stops
+  after the tree and after the ECO where it is over the bound. Routed wires
+  move the subtrees by up to 0.1 ns against the placement's estimate, and a
+  few clock nets with pins on both sides of a macro row are routed round the
+  row through a gap, which leaves their registers up to 0.3 ns late. Which
+  nets those are changes with the routing, so the ECO balances the tree
+  again on the extracted layout, in up to three rounds, to 20 ps inside the
+  bound. Its timing repair holds every cell and net of the tree, and pads
+  hold to 0.05 ns, against the tree stage's 0.1 ns on placement estimates.
 
 Hold across branches. A register behind a gate and one on a free-running
 branch see the same balancing delay at each corner only to within the delay

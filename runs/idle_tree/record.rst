@@ -206,7 +206,7 @@ subtree nets crossing the hub.
 Routed result and what limits idle
 ----------------------------------
 
-On the routed layout of release 1.1 (``runs/release_1_1``) idle standard
+On the routed layout of release 1.1 (``runs/release_1_1_first``) idle standard
 cells came to 6.04 mW, 18.9% of the 31.97 mW full load (release 1.0: 6.93 mW,
 22.9%). The resampler fell by 1.06 mW and the trunk by 0.33 mW, while the
 loop (+0.26), the occupancy builder (+0.20), the receiver (+0.10) and the

@@ -1,7 +1,10 @@
-Release 1.1
-===========
+Release 1.1, first layout
+=========================
 
-Release 1.1 is the layout of commit 078be81, built from a clone of the
+This is the first layout of release 1.1, which did not sign off; the layout
+that replaced it is recorded in ``runs/release_1_1``, and ``runs/tree_depth``
+gives the causes that this record left open. The first layout is that of
+commit 078be81, built from a clone of the
 repository with an empty ``build/`` and signed off by ``make signoff
 SIGNOFF_ARGS=--record`` on that clone (47 minutes for the sign-off command and
 our checks side by side). The clone's layout stages ran as the flow changed
