@@ -171,8 +171,12 @@ proc balance_chain {name need {pins {}}} {
   } elseif {$load_count > 4} {
     set driver sg13g2_buf_8
   }
+  # A short chain is one buffer of that strength too. A 2x buffer put on a
+  # leaf net of three registers and 452 um of wire, which a 16x inverter had
+  # driven, left them at 200 ps of slew against 150 ps and came out later
+  # than planned, so that the next balancing round overshot.
   if {$need < $driver_delay * 1.15} {
-    balance_insert $name [expr {$load_count > 3 && $driver ne "sg13g2_buf_2" ? $driver : $small}] $pins
+    balance_insert $name $driver $pins
     return $small_delay
   }
   balance_insert $name $driver $pins
