@@ -423,12 +423,15 @@ The figures marked (est.) are the reviewer's.
        the core tree early, so their domains end about 1 ns before the core
        registers (est.), over the 800 ps bound.
      - medium
-     - The test inputs are kept off the tree while it is built and joined at
-       the pad's net afterwards, through a buffer by the root and a delay
-       chain sized to the latest core sink in shift mode.
-     - ``make clock-skew`` in shift mode at each corner. It fails on release
-       1.1 at 0.976 ns (slow): the legs were balanced at the tree stage and
-       the ECO moved the core registers later.
+     - The legs hang on a gate opened by ``test_mode`` beside the unit gates.
+       The tree builder builds them, and a delay chain before a mux input
+       makes up a leg that ends early. The builder balances the two legs
+       against each other, so the tag domain ends up to 0.5 ns after the
+       core instead.
+     - ``make clock-skew`` in shift mode at each corner: 0.976 ns (slow) on
+       the first 1.1 layout, whose ECO moved the core registers later and
+       whose tag leg had been moved to an early tap; 0.691 ns on release 1.1
+       (``runs/release_1_1``).
    * - R3
      - With scan_en opening the gate shared by port A's clock and the read
        data register, the macros could see clock edges during shift.

@@ -1166,9 +1166,9 @@ reading of its limit, 15% of the full-load standard-cell power rather than of
 the total.
 
 Measured on the layout of release 1.1 (run ``release_1_1``) at the typical
-corner, full load takes 43.9 mW (standard cells 32.0), idle 6.08 mW with
-6.04 mW in standard cells, which is 18.9% of full load and over the limit,
-and partial load 14.3 mW, whose core power is 32.6% of full load. Release 1.0
+corner, full load takes 42.8 mW (standard cells 30.9), idle 5.91 mW with
+5.88 mW in standard cells, which is 19.0% of full load and over the limit,
+and partial load 13.9 mW, whose core power is 32.4% of full load. Release 1.0
 gave 22.9% and 34.9%.
 
 Static IR drop

@@ -32,8 +32,13 @@ release            sign-off from a      +0.129    0          +0.105   1,236 trac
                    clean checkout                                       edges, none short
 idle_tree          tree stage, runs     +0.349    0          +0.100   not run               not run  see record
                    d to q
-release_1_1        sign-off of          +0.072    0          +0.100   not read              0        1,044,909 um2, 56.8% of the L
+release_1_1_first  sign-off of          +0.072    0          +0.100   not read              0        1,044,909 um2, 56.8% of the L
                    078be81
+tree_depth         GDS, trial layouts   see       see        see      not read              not run  974,264 um2, 52.9% of the L
+                   b to f3              record    record     record                                  (run e)
+release_1_1        sign-off from a      +0.202    0          +0.052   not read              0        982,006 um2, 53.4% of the L
+                   clean clone of
+                   d47d7e3
 =================  ===================  ========  =========  =======  ====================  =======  ===========================
 
 For ``first_route`` the WNS is between registers at the slow corner, the TNS
@@ -77,5 +82,10 @@ before detailed routing. Its DRC count is the sign-off command's.
 
 For ``idle_tree`` the figures are the tree stage's on the RTL of release 1.1
 (run q); the record compares the tree variants on the tree stage's estimates.
-``release_1_1`` gives the sign-off command's worst setup and hold over every
-mode and corner.
+``tree_depth`` compares the trial layouts by our checks and the sign-off
+command's clock, slack and electrical checks (run e); f2 and f3 stopped after
+detailed routing. ``release_1_1_first`` gives the sign-off command's worst
+setup and hold over every mode and corner. ``release_1_1`` is the sign-off
+command's run from a clean clone of commit d47d7e3 (``make signoff
+SIGNOFF_ARGS=--record``), with the same figures: setup and hold over every
+mode, corner and port, and its DRC count.

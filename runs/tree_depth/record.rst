@@ -115,3 +115,17 @@ after routing, 0.292 ns after one round on the flow's own reading), now to
 20 ps inside the bound, and the flow stops where the spread after the ECO is
 over the bound. That the ECO does not leave the tree alone is an open point
 of this work.
+
+Two clean runs
+--------------
+
+``make signoff`` from a clean clone of commit 55c69fe, which carries the
+changes above, passed every one of our checks but idle power (utilization
+53.7%, ``core_clk`` 0.254 ns, shift 0.691 ns) and failed the sign-off
+command's clock check on three resampler registers at 199.88 ps of slew
+against 150 ps at the typical corner, the same three pins as on the first 1.1
+layout. A 2x buffer of the ECO's balance drove them over 452 um of wire that
+a 16x inverter had driven, and it came out later than planned: the ECO's
+rounds read 0.387, 0.307, 0.334 and 0.256 ns. Commit d47d7e3 gives a short
+chain a buffer of the driver's strength. Its clean run read 0.349, 0.307 and
+0.236 ns, and gave ``SIGNOFF PASS galah: 29 passed`` (``runs/release_1_1``).
