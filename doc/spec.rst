@@ -946,9 +946,10 @@ balancing delay behind the gates that stop:
 - Subtrees. The tree builder builds the tree behind each gate on its own,
   balanced within itself, without counting the time behind the gates below,
   and spaces its buffers as it finds best. Told to keep them 100 um apart, it
-  made long branches of small steps, and the resampler's deepest stage ended
-  3.65 ns after the pad against about 2.5 ns for most units. On its own
-  spacing every unit ends within about 2.7 ns at the slow corner.
+  made long branches of small steps, and its latest register ended 3.65 ns
+  after the pad (the resampler's difference stage) against about 2.5 ns for
+  most units. On its own spacing every unit ends within about 2.7 ns at the
+  slow corner.
 - Balancing. Each subtree that ends early is then delayed at the highest net
   where all of it is early and that carries a clock only while its gate is
   open, normally right behind the unit or group gate. A chain of delay cells
