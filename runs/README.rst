@@ -9,14 +9,14 @@ Run                Stage reached        WNS (ns)  TNS (ns)   Hold     Overflow (
 =================  ===================  ========  =========  =======  ====================  =======  ===========================
 first_placement    detailed placement   -1.754    -445.3     not run  15,884 (1.3% of die)  not run  996,378 um2, 59.4% of the L
 first_route        GDS, seal ring,      -0.74     -32.6      -1.56    2,602 (0.5% of die    0        941,882 um2, 56.1% of the L
-                   fill                                                 over 100%)
+                   fill                                               over 100%)
 first_route,       GDS, seal ring,      -2.89     -143.7     -0.10    4,528 (13 edges       0        967,053 um2, 57.6% of the L
-RTL 9da08f6        fill                                                 over capacity)
+RTL 9da08f6        fill                                               over capacity)
 placed_depth8      detailed placement   -0.936    -17.8      not run  not run               not run  893,694 um2, 53.2% of the L
 bank_gates         GDS, seal ring,      +0.07     -13.8      +0.04    1,648 (every edge     0        952,638 um2, 56.7% of the L
-                   fill                                                 with free tracks)
+                   fill                                               with free tracks)
 first_signoff      sign-off on          -0.608    not run    -0.478   as bank_gates         see      952,638 um2, 56.7% of the L
-                   bank_gates                                                                   record
+                   bank_gates                                                               record
 routing_pins       GDS, one pin per     -3.07     not read   not      not read              0        56.3% of the L
                    port                                      read
 drc_lvs            GDS of bank_gates    +0.07     -13.8      +0.04    1,648                 0        952,638 um2, 56.7% of the L
@@ -29,7 +29,7 @@ rtl_freeze         GDS on the fixed     -2.773    -15.3      -0.773   38 before 
 closing            sign-off on the      -0.079    -0.149     +0.110   not read              0        964,557 um2, 52.4% of the L
                    final GDS
 release            sign-off from a      +0.129    0          +0.105   1,236 tracks on 918   0        962,356 um2, 52.3% of the L
-                   clean checkout                                       edges, none short
+                   clean checkout                                     edges, none short
 idle_tree          tree stage, runs     +0.349    0          +0.100   not run               not run  see record
                    d to q
 release_1_1_first  sign-off of          +0.072    0          +0.100   not read              0        1,044,909 um2, 56.8% of the L
