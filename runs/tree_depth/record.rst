@@ -129,3 +129,14 @@ a 16x inverter had driven, and it came out later than planned: the ECO's
 rounds read 0.387, 0.307, 0.334 and 0.256 ns. Commit d47d7e3 gives a short
 chain a buffer of the driver's strength. Its clean run read 0.349, 0.307 and
 0.236 ns, and gave ``SIGNOFF PASS galah: 29 passed`` (``runs/release_1_1``).
+
+Group gates at the root (trial g, not carried on)
+-------------------------------------------------
+
+To shorten the trees that run in every idle cycle, trial g placed the group
+gates of the units open in idle (resampler, loop, occupancy builder and the
+receiver's core side) in the block of unit gates by the root. At the tree
+stage the latest register then ended 2.88 ns after the pad instead of 2.67
+ns, so every other subtree needed 0.2 ns more balancing delay, and the trial
+was not routed. Its idle power was not measured: the sign-off command's power
+check needs a routed layout to extract.
