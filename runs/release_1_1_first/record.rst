@@ -8,7 +8,7 @@ commit 078be81, built from a clone of the
 repository with an empty ``build/`` and signed off by ``make signoff
 SIGNOFF_ARGS=--record`` on that clone (47 minutes for the sign-off command and
 our checks side by side). The clone's layout stages ran as the flow changed
-during the session (``make place``, then ``make eco`` and ``make gds`` again
+(``make place``, then ``make eco`` and ``make gds`` again
 after each flow commit, each stage rebuilt only where its inputs' content
 changed); ``make signoff`` then found the GDS of 078be81 up to date. The chip
 is **not signed off**: the sign-off command gives SIGNOFF FAIL on its clock
@@ -26,8 +26,8 @@ Sign-off command
 
 Three register clock pins sit behind cells that the ECO's clock balance added
 on the routed layout. The row ``galah:clocks:slew/*`` in ``tb/pending`` lists
-them. The same command on the release 1.0 layout, run again at the start of
-this session with the new lock, gave ``SIGNOFF PASS galah: 30 passed``.
+them. The same command on the release 1.0 layout, run again with the new lock,
+gave ``SIGNOFF PASS galah: 30 passed``.
 
 Project checks
 --------------
