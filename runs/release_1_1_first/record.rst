@@ -25,7 +25,7 @@ Sign-off command
     fail slew/func/typ_1p20V_25C: 161.36 ps (at most 150), u_core.u_resampler.g_divide[1].held[8]$_DFF_PN0_/CLK; 3 of 8534 pins over
 
 Three register clock pins sit behind cells that the ECO's clock balance added
-on the routed layout. The row ``galah:clocks:slew/*`` in ``tb/pending`` lists
+on the routed layout. The row ``galah:clocks:slew/*`` in ``tb/pending`` listed
 them. The same command on the release 1.0 layout, run again with the new lock,
 gave ``SIGNOFF PASS galah: 30 passed``.
 
