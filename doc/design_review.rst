@@ -492,3 +492,61 @@ The figures marked (est.) are the reviewer's.
      - low
      - Open. Not recomputed in this round.
      - Not covered.
+
+Review of the place and timeout gates and the shared trunk
+----------------------------------------------------------
+
+For the idle limit, the resampler's marker line, pulse queue and output
+registers moved to a unit gate of their own (place), the occupancy builder's
+no-tag timeout count to another (timeout), and the gates that stay open in
+idle to their loads on one trunk from the root (specification, sections
+"Clock gating" and "Clock tree"). One reviewer with only the requirements and
+the changed specification worked 17 cases through them. Fourteen hold, among
+them the first marker after a reset, a marker and a detector tag in adjacent
+cycles, a sync through the divider followed by a marker, START and STOP with
+markers in flight, BIST exit with held beats, scan shift through the new
+gates, the timeout across START, a soft core reset, a long quiet spell and a
+STOP after it, hold between moved and root branches, and the tag cluster. The
+three faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The timeout gate was written to open "during an acquisition", which
+       ends when STOP is taken. A STOP 5,000 cycles after the last tag, with
+       no later tag, would freeze the count, never close intake and never
+       set DRAINED. The occupancy gate had no entry for the cycle in which
+       the count reaches the timeout.
+     - high
+     - The gate opens while intake is open, from START until intake closes
+       after a STOP, as the count did behind the occupancy gate before. The
+       occupancy gate stays open while intake is closing after a stop. Text
+       and RTL agree on this.
+     - Bench runs with a STOP after a quiet input (``drain``); the mutant
+       run on the new RTL.
+   * - P2
+     - BIST starts while the receiver's output register holds a sync, so the
+       valid bit stays set through the run and the loop could take the sync
+       in every cycle (the case of R1).
+     - low
+     - The front end's gates after the receiver's open only while the
+       receiver's is open, so the held sync waits through the run. Stated in
+       the specification.
+     - Not covered: no bench run starts BIST against a sync read (as R1).
+   * - P3
+     - The "Clock tree" section still named the resampler and occupancy gates
+       as open in idle and put every unit gate by the root, and the shared
+       chain with the root block would leave the moved gates a trunk's delay
+       apart from it.
+     - medium
+     - Section rewritten for the five gates on the shared trunk. The root
+       block and the trunk are balanced as any other early subtree, and hold
+       across moved and root branches is checked at the fast corner.
+     - Flow spread checks; ``make clock-skew`` at every corner.

@@ -217,7 +217,10 @@ one when e is negative, and that is exactly the divider's result, since the
 sync period is held at exactly P x T. The loop hands that pulse index to the
 resampler, and the sync passes as a narrow marker (valid, sync and the pulse
 index) in order with the detector tags, so the divider's wide stages clock
-only for detector tags. The marker takes exactly the divider's latency, so
+only for detector tags. The marker line, its pulse queue and the output
+registers have a unit clock gate of their own, apart from the alignment,
+difference and divider stages, so in idle the divider side stays stopped as
+a whole and only the marker side runs. The marker takes exactly the divider's latency, so
 every tag and every stop or start meets the occupancy builder in the same
 cycle as before. A sync that enters the loop while the sync ahead of it has
 not yet written its period is also placed by the divider, because its
@@ -534,8 +537,9 @@ BIST_EN registers stay timed in all three modes.
 Clock gating
 ~~~~~~~~~~~~
 
-The gating is hierarchical. Unit gates sit beside the ``core_clk`` root, and
-register-group gates inside each unit follow the valid bit or enable of the
+The gating is hierarchical. Unit gates sit beside the ``core_clk`` root, but
+for the five that stay open in idle, which stand by their loads on a shared
+trunk (section "Clock tree"), and register-group gates inside each unit follow the valid bit or enable of the
 stage that loads their group. A unit gate opens only for work in flight or a
 command: a tag, a word, a job, an update, a pending bin-0 run, a start, stop or
 setting change, a host access, a clear or a BIST run. No gate is held open
@@ -561,11 +565,20 @@ because an acquisition is armed.
    * - resampler
      - alignment, grid difference and divider stages
      - the tag output register's valid bit is set for a detector tag, the loop hands over a
-       sync, or any stage holds a tag or marker
+       sync that is not a marker, or any of these stages holds a tag or sync
+   * - place
+     - the resampler's marker line, marker pulse queue and output registers
+     - the loop hands over a marker, a marker is in the line, the last
+       divider stage holds a tag or sync, or the output valid bit is set
    * - occupancy
      - occupancy builder and its counters
-     - a placed tag arrives, a start or stop arrives or is in flight, an open
-       word, empty run or drain step is pending, or the no-tag timeout counts
+     - a placed tag arrives, a start or stop arrives or is in flight, intake
+       is closing after a stop, an open word, empty run or drain step is
+       pending, or an output flag changes
+   * - timeout
+     - the occupancy builder's no-tag timeout count
+     - a start, or while intake is open (from START until intake closes,
+       after a STOP included) a placed tag or a count below the timeout
    * - pattern
      - pattern bank and its collar
      - a word or bin-0 step is at its input or in its pipeline, or a host
@@ -598,7 +611,11 @@ because an acquisition is armed.
 
 Each unit gate's enable is the OR of registered valid bits and command pulses
 at the unit's input and inside it, so the enable is known a cycle ahead of the
-edge that needs it. The enables of host reads, clears and BIST runs come from
+edge that needs it. The front end's gates after the receiver's (loop,
+resampler, place, occupancy and timeout) open only while the receiver's gate
+is open, so during a BIST run the whole front end stops with its state held,
+a tag in the receiver's output register included, and takes up again after
+the run where it stood. The enables of host reads, clears and BIST runs come from
 the registers, with the memories' unit gates open for seven cycles after the
 last clear or BIST access. A gate that is closed leaves its unit's state
 unchanged, and every unit reports idle from registers alone, so the drain and
@@ -615,9 +632,14 @@ no-tag timeout.
 In idle at 76 MHz and P = 4 a sync arrives about every six core cycles. The
 tag capture register runs on every beat and the FIFO is written once a sync.
 On the read side only the synchronizers and the valid bit run every cycle.
-The loop runs for the cycles that a sync spends in it, and a sync crosses the
-resampler as a marker, which clocks only its valid, sync and pulse-index bits, and the occupancy builder runs once a sync
-and for the timeout's low bits. The pattern bank takes one bin-0 update for
+The loop runs for the cycles that a sync spends in it. A sync crosses the
+resampler as a marker behind the place gate, which clocks only the marker
+line, the queue entry and the output valid, sync and pulse-index bits, while
+the resampler's own gate stays shut. The occupancy builder runs once a sync,
+and the timeout gate clocks the timeout's low bits in every cycle. Because
+the marker line and the timeout count run in every cycle, they have unit
+gates of their own: behind the resampler's and the occupancy builder's gates
+they held those gates, and the trees behind them, open in every cycle. The pattern bank takes one bin-0 update for
 255 empty pulses, and the history, the scanners and the g2 banks stay
 stopped.
 
@@ -680,7 +702,8 @@ start at the core's lower-left corner.
   gap between them and at its east end.
 - The clock root is at the east end of the channel next to the ``core_clk``
   pad, and the unit clock gates sit near it, so a stopped unit costs only its
-  gate and the trunk up to it.
+  gate and the trunk up to it. The five gates that stay open in idle stand by
+  their own loads instead, on one trunk from the root.
 
 .. list-table:: Macro placement (lower-left corner of the macro, core coordinates)
    :header-rows: 1
@@ -940,9 +963,14 @@ tree is laid out to keep the cells that run in every cycle few, and the
 balancing delay behind the gates that stop:
 
 - Trunk. The ``core_clk`` pad feeds a root buffer at the east end of the hub
-  channel, and the unit gates stand in a block of columns beside it. From the
-  pad to the unit gates the trunk is a few buffers and a few hundred microns
-  of wire, with no balancing delay.
+  channel, and the unit gates that stop in idle stand in a block of columns
+  beside it. From the pad to those gates the trunk is a few buffers and a few
+  hundred microns of wire, with no balancing delay.
+- Shared trunk. The unit gates that stay open in idle (receiver, loop, place,
+  timeout and counters) each drove a trunk of 1 to 1.5 mm to the north strip
+  or the middle of the hub while they stood by the root, so four such lines
+  ran in every cycle. They stand instead at the middle of their own loads,
+  and one buffer beside the root drives a single trunk to all of them.
 - Subtrees. The tree builder builds the tree behind each gate on its own,
   balanced within itself, without counting the time behind the gates below,
   and spaces its buffers as it finds best. Told to keep them 100 um apart, it
@@ -952,16 +980,22 @@ balancing delay behind the gates that stop:
   slow corner.
 - Balancing. Each subtree that ends early is then delayed at the highest net
   where all of it is early and that carries a clock only while its gate is
-  open, normally right behind the unit or group gate. A chain of delay cells
-  there ends in a buffer that drives the subtree. The latest subtree sets the
-  target (the loop's grid stage on the trial layouts).
+  open, normally right behind the unit or group gate. Behind a gate that
+  stays open in idle, that is below the group gates that stop. The delay
+  cells go in front of the input of the tree buffer that drives that net, so
+  the chain drives one pin and is made of delay cells alone. Where a gate
+  drives the net itself, the chain ends in a buffer of the strength of the
+  driver it replaces, and later rounds add delay cells in front of that
+  buffer. The latest subtree sets the target (the loop's grid stage on the
+  trial layouts). A chain that ended in a strong buffer, with another such
+  buffer added in each round, spent several times the power of delay cells
+  for the same delay, in every cycle that its subtree ran.
 - Free-running registers. The reset and request synchronizers, the
   saturation flags and the run flag of ``core_clk`` are clocked in every cycle.
   They stand in a block beside the unit gates, so the root's own tree spans
-  only the gates and them. The unit gates that stay open in idle (receiver,
-  loop, resampler, occupancy and counters) take their share of the balancing
-  delay on one chain ahead of them, together with these registers, rather
-  than one chain each.
+  only the gates and them. The shared trunk of the gates that stay open in
+  idle takes its share of the balancing delay on one chain, together with
+  these registers, rather than one chain each.
 - Test legs. The core clock reaches the test inputs of the tag and SPI clock
   muxes through a gate opened by ``test_mode``, which stands with the unit
   gates, so the 3 mm leg to the tag pad's corner is still in functional use.
@@ -973,7 +1007,10 @@ balancing delay behind the gates that stop:
   the read-pointer synchronizers and both reset synchronizers of the tag
   domain (the domain's own and the FIFO write side's) stand in one cluster by
   the ``tag_clk`` pad, and the FIFO entries sit behind their own gates beside
-  it.
+  it. The data lines of the tag pads along the north edge run to the
+  cluster, up to 1.8 mm, inside the port's setup budget. Left to the placer,
+  the capture registers stood by their pads along the north edge, and the
+  ungated tag tree spanned the edge.
   The balancing delay of the free-running cluster is the difference to the
   entry gates' subtrees, a few hundred picoseconds.
 - Routing. The root's nets are routed with a non-default rule of double
@@ -993,13 +1030,20 @@ balancing delay behind the gates that stop:
   row through a gap, which leaves their registers up to 0.3 ns late. Which
   nets those are changes with the routing, so the ECO balances the tree
   again on the extracted layout, in up to three rounds, to 20 ps inside the
-  bound. Its timing repair holds every cell and net of the tree, and pads
+  bound. There a chain follows its net's driver and never goes on a net
+  that other loads share, since that net would be routed again and move
+  them, and it aims 40 ps short of the target, since the routing of its own
+  wires only adds to it. Its timing repair holds every cell and net of the tree, and pads
   hold to 0.05 ns, against the tree stage's 0.1 ns on placement estimates.
 
 Hold across branches. A register behind a gate and one on a free-running
 branch see the same balancing delay at each corner only to within the delay
 cells' spread between corners, so hold between them is checked at the fast
 corner with the tree built, in every mode, and repaired on the data path.
+The same holds between registers behind the gates on the shared trunk and
+registers behind the gates by the root, whose branches share only the root
+buffer: the trunk's wire on one side and delay cells on the other drift
+apart between corners.
 
 On the layout of release 1.0 the tree builder was given a skew bound of
 0.25 ns and balanced the whole tree at once. It placed the balancing delay

@@ -24,7 +24,9 @@ module clock_reset
   input  logic                receiver_clock_enable,
   input  logic                loop_clock_enable,
   input  logic                resampler_clock_enable,
+  input  logic                place_clock_enable,
   input  logic                occupancy_clock_enable,
+  input  logic                timeout_clock_enable,
   input  logic                pattern_clock_enable,
   input  logic                history_clock_enable,
   input  logic [CHANNELS-1:0] scanner_clock_enable,
@@ -34,7 +36,9 @@ module clock_reset
   output logic                receiver_clk,
   output logic                loop_clk,
   output logic                resampler_clk,
+  output logic                place_clk,
   output logic                occupancy_clk,
+  output logic                timeout_clk,
   output logic                pattern_clk,
   output logic                history_clk,
   output logic [CHANNELS-1:0] scanner_clk,
@@ -146,11 +150,25 @@ module clock_reset
     .gated_clk(resampler_clk)
   );
 
+  clock_gate u_place_gate (
+    .clk(core_clk),
+    .enable(place_clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(place_clk)
+  );
+
   clock_gate u_occupancy_gate (
     .clk(core_clk),
     .enable(occupancy_clock_enable),
     .test_enable(scan_en),
     .gated_clk(occupancy_clk)
+  );
+
+  clock_gate u_timeout_gate (
+    .clk(core_clk),
+    .enable(timeout_clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(timeout_clk)
   );
 
   clock_gate u_pattern_gate (

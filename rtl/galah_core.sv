@@ -33,6 +33,8 @@ module galah_core
   logic                receiver_clock_enable;
   logic                loop_clock_enable;
   logic                resampler_clock_enable;
+  logic                place_clock_enable;
+  logic                timeout_clock_enable;
   logic                occupancy_clock_enable;
   logic                pattern_clock_enable;
   logic                pattern_access_enable;
@@ -45,6 +47,8 @@ module galah_core
   logic                receiver_clk;
   logic                loop_clk;
   logic                resampler_clk;
+  logic                place_clk;
+  logic                timeout_clk;
   logic                occupancy_clk;
   logic                pattern_clk;
   logic                history_clk;
@@ -96,8 +100,10 @@ module galah_core
   logic [31:0] phase_error;
   logic [31:0] missed_syncs;
   logic        loop_busy;
-  logic        resampler_busy;
+  logic        divider_busy;
+  logic        place_busy;
   logic        occupancy_busy;
+  logic        timeout_busy;
 
   // PLACED TAGS AND WORDS
   logic                      placed_valid;
@@ -204,7 +210,9 @@ module galah_core
     .receiver_clock_enable(receiver_clock_enable),
     .loop_clock_enable(loop_clock_enable),
     .resampler_clock_enable(resampler_clock_enable),
+    .place_clock_enable(place_clock_enable),
     .occupancy_clock_enable(occupancy_clock_enable),
+    .timeout_clock_enable(timeout_clock_enable),
     .pattern_clock_enable(pattern_clock_enable),
     .history_clock_enable(history_clock_enable),
     .scanner_clock_enable(scanner_clock_enable),
@@ -214,7 +222,9 @@ module galah_core
     .receiver_clk(receiver_clk),
     .loop_clk(loop_clk),
     .resampler_clk(resampler_clk),
+    .place_clk(place_clk),
     .occupancy_clk(occupancy_clk),
+    .timeout_clk(timeout_clk),
     .pattern_clk(pattern_clk),
     .history_clk(history_clk),
     .scanner_clk(scanner_clk),
@@ -230,9 +240,12 @@ module galah_core
   assign loop_clock_enable = receiver_clock_enable
                              && ((tag_valid && tag_channel == CHANNEL_SYNC) || loop_busy || counter_clear);
   assign resampler_clock_enable = receiver_clock_enable
-                                  && ((tag_valid && tag_channel != CHANNEL_SYNC) || sync_valid || resampler_busy);
+                                  && ((tag_valid && tag_channel != CHANNEL_SYNC) || (sync_valid && !sync_marker)
+                                      || divider_busy);
+  assign place_clock_enable = receiver_clock_enable && ((sync_valid && sync_marker) || place_busy);
   assign occupancy_clock_enable = receiver_clock_enable
                                   && (placed_valid || acq_stop || counter_clear || occupancy_busy);
+  assign timeout_clock_enable = receiver_clock_enable && timeout_busy;
   assign pattern_clock_enable = !pattern_idle || pattern_access_enable;
   assign history_clock_enable = word_valid || history_busy;
   assign scanner_clock_enable = history_load | ~scan_idle | {CHANNELS{counter_clear}};
@@ -375,6 +388,7 @@ module galah_core
 
   resampler u_resampler (
     .core_clk(resampler_clk),
+    .place_clk(place_clk),
     .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .tag_valid(tag_valid),
@@ -396,11 +410,13 @@ module galah_core
     .placed_phase(placed_phase),
     .placed_pass(placed_pass),
     .placed_in_range(placed_in_range),
-    .resampler_busy(resampler_busy)
+    .divider_busy(divider_busy),
+    .place_busy(place_busy)
   );
 
   occupancy u_occupancy (
     .core_clk(occupancy_clk),
+    .timeout_clk(timeout_clk),
     .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .placed_valid(placed_valid),
@@ -424,7 +440,8 @@ module galah_core
     .late_tags(late_tags),
     .gated_tags(gated_tags),
     .counters_saturated(front_saturated),
-    .occupancy_busy(occupancy_busy)
+    .occupancy_busy(occupancy_busy),
+    .timeout_busy(timeout_busy)
   );
 
   // PATTERN HISTOGRAM

@@ -3,6 +3,7 @@ module occupancy
   import galah_pkg::CHANNELS;
 (
   input  logic                      core_clk,
+  input  logic                      timeout_clk,     // stop timeout count
   input  logic                      core_rst_n,
   input  logic                      scan_en,
   input  logic                      placed_valid,
@@ -26,7 +27,8 @@ module occupancy
   output logic [31:0]               late_tags,
   output logic [31:0]               gated_tags,
   output logic                      counters_saturated,
-  output logic                      occupancy_busy
+  output logic                      occupancy_busy,
+  output logic                      timeout_busy
 );
 
   localparam int BREAK_RUN = 64;
@@ -187,33 +189,25 @@ module occupancy
   // STOP TIMEOUT
   // The quiet count runs through the whole acquisition and restarts on every
   // placed tag, so a stop that follows a long quiet spell closes at once.
-  // Only its low four bits are clocked every cycle; the upper bits take a
-  // carry or a restart.
-  logic quiet_clk;
+  // It counts in every quiet cycle, so it has a unit clock gate of its own,
+  // and the unit's clock stops between tags. Only its low four bits are
+  // clocked every cycle; the upper bits take a carry or a restart.
   logic quiet_high_clk;
   logic quiet_restart;
   logic quiet_counting;
-  logic quiet_running;
 
   assign quiet_restart = start || placed_valid;
   assign quiet_counting = acquiring && quiet_cycles != STOP_TIMEOUT;
-  assign quiet_running = quiet_restart || quiet_counting;
-
-  clock_gate u_quiet_gate (
-    .clk(core_clk),
-    .enable(start || (acquiring && (placed_valid || quiet_cycles != STOP_TIMEOUT))),
-    .test_enable(scan_en),
-    .gated_clk(quiet_clk)
-  );
+  assign timeout_busy = start || (acquiring && (placed_valid || quiet_cycles != STOP_TIMEOUT));
 
   clock_gate u_quiet_high_gate (
-    .clk(quiet_clk),
+    .clk(timeout_clk),
     .enable((quiet_restart && quiet_cycles[13:4] != '0) || (quiet_counting && quiet_cycles[3:0] == 4'hF)),
     .test_enable(scan_en),
     .gated_clk(quiet_high_clk)
   );
 
-  always_ff @(posedge quiet_clk or negedge core_rst_n) begin
+  always_ff @(posedge timeout_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       quiet_cycles[3:0] <= '0;
     end else if (quiet_restart) begin
@@ -481,11 +475,11 @@ module occupancy
 
   // UNIT CLOCK
   // The unit's clock must run while a command moves through the alignment,
-  // intake is closing, empty pulses wait, the quiet count runs, an output
-  // flag changes or the saturation flag follows its counters. Placed tags and
-  // commands at the inputs open it from the outside.
+  // intake is closing, empty pulses wait, an output flag changes or the
+  // saturation flag follows its counters. Placed tags and commands at the
+  // inputs open it from the outside.
   assign occupancy_busy = start_early || stop_early || start || stop || stopping
-                          || drain || word_valid || empty_valid || quiet_counting || output_change
+                          || drain || word_valid || empty_valid || output_change
                           || counters_saturated_next != counters_saturated;
 
 endmodule

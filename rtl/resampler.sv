@@ -3,7 +3,8 @@ module resampler
   import galah_pkg::CHANNELS;
   import galah_pkg::CHANNEL_SYNC;
 (
-  input  logic                        core_clk,
+  input  logic                        core_clk,        // divider side
+  input  logic                        place_clk,       // marker line and output registers
   input  logic                        core_rst_n,
   input  logic                        scan_en,
   input  logic                        tag_valid,
@@ -25,7 +26,8 @@ module resampler
   output logic [7:0]                  placed_phase,
   output logic                        placed_pass,
   output logic                        placed_in_range,
-  output logic                        resampler_busy
+  output logic                        divider_busy,
+  output logic                        place_busy
 );
 
   localparam int FRACTION = 16;
@@ -382,7 +384,7 @@ module resampler
 
   assign marker_out = marker_slot[STAGES];
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge place_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       marker_slot <= '0;
     end else begin
@@ -390,7 +392,7 @@ module resampler
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge place_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       queue_write <= '0;
       queue_read <= '0;
@@ -409,7 +411,7 @@ module resampler
     logic [31:0] held_pulse;
 
     clock_gate u_queue_gate (
-      .clk(core_clk),
+      .clk(place_clk),
       .enable(marker_entry && queue_write == entry),
       .test_enable(scan_en),
       .gated_clk(queue_clk)
@@ -450,7 +452,7 @@ module resampler
   logic placed_clk;
 
   clock_gate u_output_gate (
-    .clk(core_clk),
+    .clk(place_clk),
     .enable(divided_out),
     .test_enable(scan_en),
     .gated_clk(output_clk)
@@ -469,7 +471,7 @@ module resampler
   end
 
   clock_gate u_placed_gate (
-    .clk(core_clk),
+    .clk(place_clk),
     .enable(divided_out || marker_out),
     .test_enable(scan_en),
     .gated_clk(placed_clk)
@@ -491,7 +493,7 @@ module resampler
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge place_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       placed_valid <= 1'b0;
     end else begin
@@ -499,10 +501,12 @@ module resampler
     end
   end
 
-  // The unit's clock must run while any stage holds a tag or a marker. The
-  // loop's sync output opens it from outside.
-  assign resampler_busy = |align_valid[GRID_DELAY:1] || difference_valid || |stage_valid || |marker_slot
-                          || placed_valid;
+  // The divider's clock must run while any of its stages holds a tag, and the
+  // clock of the marker line and output registers while a marker is in
+  // flight or a result is placed. Tags and syncs at the input open them from
+  // outside. In idle only markers pass, so the divider side stays stopped.
+  assign divider_busy = |align_valid[GRID_DELAY:1] || difference_valid || |stage_valid;
+  assign place_busy = |marker_slot || divided_out || placed_valid;
 
   // ASSERTIONS
 `ifndef SYNTHESIS
@@ -524,7 +528,7 @@ module resampler
   // A marker's pulse is the divider's: its offset is in range, and the whole
   // quotient added to the grid's first pulse gives the pulse.
   marker_exact: assert property (
-    @(posedge core_clk) disable iff (!checks_known)
+    @(posedge place_clk) disable iff (!checks_known)
     marker_entry |-> !marker_offset[43] && marker_quotient < 64'd1024
                      && sync_pulse == grid_pulse + 32'(marker_quotient)
   );
@@ -535,14 +539,14 @@ module resampler
   );
 
   one_placed_at_a_time: assert property (
-    @(posedge core_clk) disable iff (!checks_known)
+    @(posedge place_clk) disable iff (!checks_known)
     !(marker_out && divided_out)
   );
 
   // The queue holds the pulse of every marker in flight and no other, and
   // never more than three of them.
   queue_bound: assert property (
-    @(posedge core_clk) disable iff (!checks_known)
+    @(posedge place_clk) disable iff (!checks_known)
     $countones(marker_slot) <= QUEUE_DEPTH - 1 && 32'(queue_fill) == $countones(marker_slot)
   );
 `endif
