@@ -9,15 +9,23 @@
 # balancing, and a chain that overshoots it is taken out again.
 set ::balance_clock_names {core_clk tag_clk}
 
-# Delays at the slow corner as the cells come out in a chain, with the slow
-# edges that delay cells pass on, taken on the high side so that a round
-# falls short of the target rather than past it. A chain starts with a
-# buffer that drives the subtree, and delay cells go ahead of it. Below the
-# driver's delay a small buffer alone makes up the last tenth of a
-# nanosecond at the leaves.
+# Delays at the slow corner, the median of each cell in the chains of a
+# tree stage, where a delay cell drives one input. A chain that replaces a
+# net's driver starts with a buffer of that driver's strength; one that goes
+# in front of a tree buffer's input ends in a buffer sized for that input
+# where the input is large. Delay cells go ahead of either.
 set ::balance_driver {sg13g2_buf_4 0.25}
 set ::balance_small {sg13g2_buf_2 0.14}
-set ::balance_cells {sg13g2_dlygate4sd3_1 0.95 sg13g2_dlygate4sd1_1 0.42 sg13g2_buf_2 0.20}
+set ::balance_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.30 sg13g2_dlygate4sd1_1 0.21 sg13g2_buf_1 0.10}
+set ::balance_last_delay 0.13
+
+# A chain may go in front of a tree buffer's input on a net that the buffer
+# shares with others only before routing. On a routed layout that net would
+# be routed again and move its other loads, so there the chain follows the
+# net's driver instead. A chain there also aims short of its target by a
+# margin, since the routing of its new wires can only add to it.
+set ::balance_ahead_shared 1
+set ::balance_margin_ns 0.0
 set ::balance_floor_ns 0.100
 set ::balance_overshoot_ns 0.030
 set ::balance_chains [dict create]
@@ -29,9 +37,9 @@ set ::balance_chains [dict create]
 # them together with the free-running registers, not one chain each.
 set ::balance_busy_gates {
   *u_clock_reset.u_receiver_gate.*
-  *u_clock_reset.u_resampler_gate.*
-  *u_clock_reset.u_occupancy_gate.*
   *u_clock_reset.u_loop_gate.*
+  *u_clock_reset.u_place_gate.*
+  *u_clock_reset.u_timeout_gate.*
   *u_clock_reset.u_counter_gate.*
 }
 
@@ -93,7 +101,7 @@ proc balance_walk {clock {starts {}}} {
       foreach output [get_pins -of_objects $instance -filter "direction==output"] {
         if {[balance_on_clock $output $clock]} {
           dict lappend loads $name [list net [get_full_name $output] $is_gate [get_full_name $load]]
-          lappend queue [list $output [expr {$behind || $is_gate}]]
+          lappend queue [list $output [expr {$behind || ($is_gate && ![balance_busy [get_full_name $output]])}]]
         }
       }
     }
@@ -157,13 +165,76 @@ proc balance_chain {name need {pins {}}} {
   upvar loads loads
   lassign $::balance_small small small_delay
   lassign $::balance_driver driver driver_delay
+
+  # Where the net is driven by a tree buffer, or feeds a single one, the
+  # delay goes in front of that buffer's input, so the chain drives one pin
+  # and is made of delay cells. A chain of strong buffers, one added in each
+  # round, spent several times the power for the same delay in every cycle
+  # that the subtree runs. A chain from an earlier round is extended at its
+  # head.
+  set pin [get_pins $name]
+  set ahead {}
+  if {[llength $pins] == 1 && $::balance_ahead_shared
+      && [regexp {^sg13g2_(buf|inv|dlygate)} [get_property [[get_pins $pins] instance] ref_name]]} {
+    set ahead [get_pins $pins]
+  } elseif {[llength $pins] == 0} {
+    set instance [$pin instance]
+    if {$::balance_ahead_shared && [regexp {^sg13g2_(buf|inv|dlygate)} [get_property $instance ref_name]]} {
+      set ahead [get_pins -of_objects $instance -filter "direction==input"]
+    } else {
+      set net_loads [get_pins -quiet -of_objects [$pin net] -filter "direction==input"]
+      if {[llength $net_loads] == 1
+          && [regexp {^sg13g2_(buf|inv|dlygate)} [get_property [$net_loads instance] ref_name]]} {
+        set ahead $net_loads
+      }
+    }
+  }
+  if {[llength $ahead] == 1} {
+    while {1} {
+      set driver_pin [get_pins -quiet -of_objects [$ahead net] -filter "direction==output"]
+      if {[llength $driver_pin] != 1} break
+      set driver_cell [$driver_pin instance]
+      if {![string match clock_balance* [get_full_name $driver_cell]]
+          || [llength [get_pins -of_objects [$driver_pin net] -filter "direction==input"]] != 1} break
+      set ahead [get_pins -of_objects $driver_cell -filter "direction==input"]
+    }
+
+    # A delay cell's weak output would pass a slow edge to a large input
+    # (43 fF on a 16x inverter), past the slew limit, so a buffer sized for
+    # that input takes the last place in the chain.
+    set total 0
+    set first [get_full_name $ahead]
+    set load_cell [get_property [$ahead instance] ref_name]
+    set last {}
+    if {[regexp {^sg13g2_inv_16$} $load_cell]} {
+      set last sg13g2_buf_4
+    } elseif {[regexp {^sg13g2_(inv_8|buf_16|inv_4)$} $load_cell]} {
+      set last sg13g2_buf_2
+    }
+    set smallest [expr {$last ne "" ? $::balance_last_delay : [lindex $::balance_cells end]}]
+    if {$need < $smallest * 1.15} {
+      return 0
+    }
+    if {$last ne ""} {
+      balance_insert $name $last $first
+      set first {}
+      set total $::balance_last_delay
+    }
+    foreach {cell delay} $::balance_cells {
+      while {$need - $total >= $delay * 1.15} {
+        balance_insert $name $cell $first
+        set first {}
+        set total [expr {$total + $delay}]
+      }
+    }
+    return $total
+  }
+
+  # Otherwise the chain's last cell drives what the net's own driver drove,
+  # so it takes that driver's strength, and the subtree keeps its edges.
   if {$need < $small_delay * 1.15} {
     return 0
   }
-
-  # The chain's last cell drives what the net's own driver drove, so it
-  # takes that driver's strength, and the subtree keeps its edges.
-  set pin [get_pins $name]
   set load_count [llength [get_pins -quiet -of_objects [$pin net] -filter "direction==input"]]
   set master [get_property [$pin instance] ref_name]
   if {[regexp {^sg13g2_(?:buf|inv)_(\d+)$} $master -> strength] && $strength in {2 4 8 16}} {
@@ -196,7 +267,7 @@ proc balance_net {name added target} {
   if {$late < 0} {
     return
   }
-  set need [expr {$target - $late - $added}]
+  set need [expr {$target - $late - $added - $::balance_margin_ns}]
   set whole [expr {[dict get $gated $name] || ![dict get $quiet $name]}]
   set busy_added $added
   if {$need > $::balance_floor_ns && $whole && $name ni $::balance_banned} {
@@ -224,7 +295,7 @@ proc balance_net {name added target} {
         set busy_late [expr {max($busy_late, [dict get $::balance_sink_times [lindex $load 1]])}]
       }
     }
-    set busy_need [expr {$target - $busy_late - $added}]
+    set busy_need [expr {$target - $busy_late - $added - $::balance_margin_ns}]
     if {[llength $pins] > 0 && $busy_late > 0 && $busy_need > $::balance_floor_ns} {
       set busy_added [expr {$added + 1.2 * [balance_chain $name $busy_need $pins]}]
     }

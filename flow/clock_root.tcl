@@ -61,6 +61,45 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 puts "Clock roots: [llength $gates] unit gates at [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y] um"
 
+# SHARED TRUNK OF THE UNITS OPEN IN IDLE
+# The front-end units and the acquisition counter clock in every idle cycle,
+# and each of their gates at the root drove a trunk of its own 1 to 1.5 mm
+# west. These gates stand instead at the middle of their own loads, and one
+# buffer at the root drives a single trunk to all of them.
+set busy_gates {
+  u_core.u_clock_reset.u_receiver_gate.u_cell
+  u_core.u_clock_reset.u_loop_gate.u_cell
+  u_core.u_clock_reset.u_place_gate.u_cell
+  u_core.u_clock_reset.u_timeout_gate.u_cell
+  u_core.u_clock_reset.u_counter_gate.u_cell
+}
+set trunk_pins {}
+foreach name $busy_gates {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 645 "No unit clock gate $name"
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set x [lindex $xs [expr {[llength $xs] / 2}]]
+  set y [lindex $ys [expr {[llength $ys] / 2}]]
+  $inst setLocation $x $y
+  puts "Clock roots: $name at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um, middle of [llength $xs] loads"
+  lappend trunk_pins $name/CLK
+}
+set trunk [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $trunk_pins] \
+  -buffer_name clock_trunk -net_name clock_trunk]
+[$block findInst [get_full_name $trunk]] setLocation $root_x [expr {$root_y + 3 * $row_pitch}]
+[$block findInst [get_full_name $trunk]] setPlacementStatus PLACED
+
 # Free-running registers of core_clk (reset and request synchronizers,
 # saturation flags, the run flag) stand in a block west of the gates, so the
 # root's own tree spans the gates and them and no more.
@@ -101,38 +140,27 @@ foreach {mux pad} {
 
 detailed_placement
 
-# TAG RESET SYNCHRONIZER
-# The tag domain's reset synchronizers are clocked in every tag cycle, so
-# they stand in the capture cluster by the tag_clk pad, with the capture
-# registers, rather than where their reset loads pull them.
-set cluster_x 0
-set cluster_y 0
-set cluster_count 0
-foreach inst [$block getInsts] {
-  if {[string match u_core.u_tag_rx.capture_* [$inst getName]]} {
-    lassign [$inst getLocation] x y
-    set cluster_x [expr {$cluster_x + $x}]
-    set cluster_y [expr {$cluster_y + $y}]
-    incr cluster_count
-  }
-}
-if {$cluster_count == 0} {
-  utl::error FLW 643 "No tag capture registers under u_core.u_tag_rx"
-}
-set cluster_x [expr {$cluster_x / $cluster_count}]
-set cluster_y [expr {$cluster_y / $cluster_count}]
+# TAG CAPTURE CLUSTER
+# Every register that tag_clk reaches with no gate between runs in every tag
+# cycle: the capture registers, the write pointer, the pointer and reset
+# synchronizers and the overflow count. The placer spread them along the
+# tag pads over 1.8 mm of the north edge, so the ungated tag tree spanned it.
+# They stand in one cluster by the tag_clk pad instead, and the pads' data
+# lines run to it, with the port's input budget to spare.
+set mux [$block findInst u_core.u_clock_reset.u_tag_clock_mux.u_cell]
+lassign [$mux getLocation] cluster_x cluster_y
 set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match u_core.u_clock_reset.u_tag_reset_sync.stage* $name]
-      || [string match u_core.u_tag_rx.u_write_reset.stage* $name]} {
+foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"
+      && ![string match *lgcp* [[$inst getMaster] getName]]} {
     $inst setLocation $cluster_x $cluster_y
     $inst setPlacementStatus PLACED
     incr moved
   }
 }
 if {$moved == 0} {
-  utl::error FLW 644 "No tag reset synchronizer stages found"
+  utl::error FLW 643 "No registers on the tag clock ahead of its gates"
 }
-puts "Clock roots: $moved tag reset synchronizer stages at [ord::dbu_to_microns $cluster_x] [ord::dbu_to_microns $cluster_y] um"
+puts "Clock roots: $moved tag clock registers at [ord::dbu_to_microns $cluster_x] [ord::dbu_to_microns $cluster_y] um"
 detailed_placement

@@ -138,6 +138,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # latest of them. Here every early branch takes its own delay.
   if {$spread > $spread_aim} {
     set ::balance_busy_gates {}
+    set ::balance_ahead_shared 0
+    set ::balance_margin_ns 0.04
     balance_clocks 1 0
   }
 

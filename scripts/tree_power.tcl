@@ -21,7 +21,16 @@ while {[gets $stream line] >= 0} {
 close $stream
 set matched 0
 set missed 0
+set skipped 0
 foreach name [array names ::so::activity] {
+  # Cells that the layout tools made (tree, balancing, repair and hold
+  # buffers) are numbered afresh in every run, so the same name can stand for
+  # another cell here. Their activity is left to propagate from the cells of
+  # the netlist ahead of them.
+  if {[regexp {^(rebuffer|hold|clock_balance|clock_trunk|clock_root|remap|fanout|load_slew|split|wire|clkbuf|clkload|max_cap|max_length)} $name]} {
+    incr skipped
+    continue
+  }
   set dot [string last . $name]
   if {$dot < 0} {
     set port [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
@@ -42,7 +51,7 @@ foreach name [array names ::so::activity] {
   set_power_activity -pins $pin -density [expr {$density * 1e-9}] -duty $duty
   incr matched
 }
-puts "Activity: $matched driver pins set, $missed names not in the layout"
+puts "Activity: $matched driver pins set, $missed names not in the layout, $skipped made by the layout tools left out"
 
 # By instance, for the breakdown, at the slow corner, the only one the flow loads
 # besides the fast one
