@@ -1,6 +1,6 @@
 # SETTINGS
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_THREADS := 8
+FLOW_THREADS := 4
 FLOW_BUILD ?= build/flow
 FLOW_SDC ?= constraints/galah_func.sdc
 FLOW_MODE_SDCS ?= constraints/galah_shift.sdc constraints/galah_bist.sdc
