@@ -388,8 +388,11 @@ proc balance_clocks {rounds placed} {
 # In shift mode scan_clk reaches the tag and SPI domains from the core_clk
 # root through the test-mode gate and the second input of their clock muxes,
 # earlier than the core registers. A delay chain right before each mux input
-# brings each domain to the latest core sink. It runs only in test mode.
-proc balance_scan_legs {mode clock muxes} {
+# brings each domain to the latest core sink. It runs only in test mode. On
+# the tree as built, rounds run on placement estimates; on a routed layout
+# one pass runs on the extracted parasitics, and the ECO routes the new
+# cells, since the ECO's balance moves the core registers later.
+proc balance_scan_legs {mode clock muxes {placed 1}} {
   set_mode $mode
 
   # The tree builder balances the leg to the tag mux against the leg to the
@@ -406,13 +409,15 @@ proc balance_scan_legs {mode clock muxes} {
     }
   }
   set target [tcl::mathfunc::max {*}[dict values $core]]
-  estimate_parasitics -placement
+  if {$placed} {
+    estimate_parasitics -placement
+  }
   for {set round 1} {$round <= 4} {incr round} {
     set added 0
     foreach mux $muxes {
       balance_walk $clock [get_pins $mux/X]
       set late [tcl::mathfunc::max {*}[dict values $sinks]]
-      set need [expr {$target - $late}]
+      set need [expr {$target - $late - $::balance_margin_ns}]
       if {$round == 1} {
         set last [lindex [lsort -real -stride 2 -index 1 -decreasing [dict get [dict create x $sinks] x]] 0]
         puts "Scan leg $mux: latest sink $last"
@@ -428,7 +433,7 @@ proc balance_scan_legs {mode clock muxes} {
         }
       }
     }
-    if {$added == 0} break
+    if {$added == 0 || !$placed} break
     detailed_placement
     estimate_parasitics -placement
   }

@@ -142,6 +142,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set ::balance_margin_ns 0.04
     balance_clocks 1 0
   }
+  balance_scan_legs shift scan_clk {u_core.u_clock_reset.u_tag_clock_mux.u_cell u_core.u_clock_reset.u_spi_clock_mux.u_cell} 0
 
   # Repair
   puts "ECO round $round: [hold_clock_tree 1] clock tree cells and nets held"
