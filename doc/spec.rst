@@ -1002,7 +1002,10 @@ balancing delay behind the gates that stop:
   The tree builder balances the two legs against each other, so both cross
   the chip and the tag domain ends up to 0.5 ns after the core in shift mode,
   inside that mode's bound of 0.8 ns. A leg that ends early gets a delay
-  chain before its mux input.
+  chain before its mux input, at the tree stage and again in each round of
+  the ECO, whose balance moves the core registers later. Balanced at the
+  tree stage only, the SPI domain ended 0.86 ns before the core in shift
+  mode on a trial layout.
 - ``tag_clk``. The capture register, the write pointer, the overflow count,
   the read-pointer synchronizers and both reset synchronizers of the tag
   domain (the domain's own and the FIFO write side's) stand in one cluster by
@@ -1210,11 +1213,11 @@ We hold idle to the stricter
 reading of its limit, 15% of the full-load standard-cell power rather than of
 the total.
 
-Measured on the layout of release 1.1 (run ``release_1_1``) at the typical
-corner, full load takes 42.8 mW (standard cells 30.9), idle 5.91 mW with
-5.88 mW in standard cells, which is 19.0% of full load and over the limit,
-and partial load 13.9 mW, whose core power is 32.4% of full load. Release 1.0
-gave 22.9% and 34.9%.
+Measured on the layout of release 1.2 (run ``release_1_2``) at the typical
+corner, full load takes 40.7 mW (standard cells 28.7), idle 4.19 mW with
+4.15 mW in standard cells, which is 14.5% of full load, and partial load
+12.3 mW, whose core power is 30.2% of full load. Release 1.1 gave 19.0% and
+32.4%, release 1.0 22.9% and 34.9%.
 
 Static IR drop
 ~~~~~~~~~~~~~~

@@ -39,6 +39,12 @@ tree_depth         GDS, trial layouts   see       see        see      not read  
 release_1_1        sign-off from a      +0.202    0          +0.052   not read              0        982,006 um2, 53.4% of the L
                    clean clone of
                    d47d7e3
+idle_gates         GDS, trial layouts   see       see        see      not read              not run  see record
+                   a4 to r4             record    record     record
+release_1_2        sign-off from a      +0.109    0          +0.057   not read              0        985,905 um2, 53.6% of the L
+                   clean clone of
+                   f56d243, release
+                   run
 =================  ===================  ========  =========  =======  ====================  =======  ===========================
 
 For ``first_route`` the WNS is between registers at the slow corner, the TNS
@@ -89,3 +95,10 @@ setup and hold over every mode and corner. ``release_1_1`` is the sign-off
 command's run from a clean clone of commit d47d7e3 (``make signoff
 SIGNOFF_ARGS=--record``), with the same figures: setup and hold over every
 mode, corner and port, and its DRC count.
+
+``idle_gates`` compares tree variants on the tree stage's estimates at the
+slow corner and the routed trials by the flow's spread readings; r3 is the
+layout that became ``release_1_2``. ``release_1_2`` is the sign-off
+command's run from a clean clone of commit f56d243 (``make signoff
+SIGNOFF_ARGS=--record``), setup and hold over every mode, corner and port,
+and its DRC count; the ``--release`` run on the same build passed too.

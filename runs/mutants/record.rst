@@ -42,3 +42,25 @@ Survivors of the second draw with no check yet: occupancy's empty-run close,
 regs' drain-done condition, bank 1's BIST compare enable (the bench plants
 faults only in bank 5 and the pattern macro), and the count bank's stage D
 read flag; four more that very likely change no port.
+
+Draw on the RTL of release 1.2
+------------------------------
+
+The RTL changes of release 1.2 (the place and timeout gates) move the draw.
+Continuous integration on commit f56d243 passes both items and leaves six
+survivors, none in the changed logic; release 1.1's RTL (commit d47d7e3) left
+five, the same but for ``good_count``. Our reading, from the RTL and not by
+proof:
+
+- ``output_hold`` test mode stuck at 1 at scan output 0: in the RTL the held
+  data input is a constant 0 (the chains exist only in the netlist), so no
+  RTL bench can see it. The scan shift simulation on the final netlist
+  covers the hold cells.
+- ``dpll`` ``stage3_stale`` never reset and ``good_count`` never reset: each
+  is written before it is read (the stale bit with every entry of stage 3,
+  the count on the phase or period set that precedes tracking).
+- ``regs`` bit 12 of scanner 1's retired count stuck at 0 in the counters'
+  full test: it shows only once that counter has reached 2^32 - 1, beyond
+  any bench run.
+- ``dpll`` tracking update stuck at 1, and ``mbist_collar`` hold-clocks stuck
+  at 1 in bank 7: as read above for the earlier draw.
