@@ -1038,6 +1038,9 @@ balancing delay behind the gates that stop:
   them, and it aims 40 ps short of the target, since the routing of its own
   wires only adds to it. Its timing repair holds every cell and net of the tree, and pads
   hold to 0.05 ns, against the tree stage's 0.1 ns on placement estimates.
+  Global routing already makes these detours, but its estimate of the long
+  clock nets is off by up to 0.3 ns per register against the extraction, so
+  a balance before detailed routing did not hold after it.
 
 Hold across branches. A register behind a gate and one on a free-running
 branch see the same balancing delay at each corner only to within the delay

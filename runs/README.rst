@@ -45,6 +45,8 @@ release_1_2        sign-off from a      +0.109    0          +0.057   not read  
                    clean clone of
                    f56d243, release
                    run
+clock_routes       detailed routing,    see       see        see      not read              not run  as release_1_2
+                   trials g1 and g2     record    record     record
 =================  ===================  ========  =========  =======  ====================  =======  ===========================
 
 For ``first_route`` the WNS is between registers at the slow corner, the TNS
