@@ -490,8 +490,12 @@ The figures marked (est.) are the reviewer's.
      - Some floorplan figures of the specification are stale against the
        frozen die.
      - low
-     - Open. Not recomputed in this round.
-     - Not covered.
+     - Recomputed from the frozen die and the pad and macro scripts: east
+       and west pad rows of 1,810 um, the corner's stretches ending at
+       y = 937 um, pitches of 205.7, 91.8 and 120.7 um, and the macro table
+       at the placed positions (rows T and U at 597.24 and 1,194.48 um). The
+       363.4 um above the core was already right (2,450 - 2,086.56).
+     - Text, read against the pads and macros in the DEF of release 1.2.
 
 Review of the place and timeout gates and the shared trunk
 ----------------------------------------------------------

@@ -715,28 +715,30 @@ start at the core's lower-left corner.
      - orientation
      - pins face
    * - B0, B1, B2
-     - 60.00, 785.76, 1,511.04
-     - 574.56
+     - 60.08, 785.84, 1,511.12
+     - 597.24
      - MX
      - channel (up)
    * - B3, B4, B5
-     - 60.00, 785.76, 1,511.04
-     - 1,171.80
+     - 60.08, 785.84, 1,511.12
+     - 1,194.48
      - R0
      - channel (down)
    * - B6, B7
-     - 794.88, 1,520.16
+     - 794.96, 1,520.24
      - 0
      - MX
      - south strip (up)
    * - pattern
-     - 1,546.56
-     - 393.12
+     - 1,546.64
+     - 415.80
      - R0
      - south strip (down)
 
-The positions are those of the macro placement script: the plan's offsets
-rounded up to whole sites (0.48 um) and rows (3.78 um). Row C is centred in
+The positions are read from the layout of release 1.2. The macro placement
+script rounds the plan's offsets up to whole sites (0.48 um) and rows
+(3.78 um), and each macro then lands 0.08 um east of the site grid. Row T
+stands on the corner's halo, 20 um above the corner. Row C is centred in
 the 1,499.5 um east of the corner, which leaves about 24.6 um at each end.
 Macro halos are 20 um, and neighbours in a row stand 40 um apart. No standard
 cell row is shorter than 14 um beside a macro, because such rows get no tap
@@ -746,9 +748,9 @@ Pads
 ~~~~
 
 The pad rows run between the 180 um corner cells, 2,330 um on the north and
-south edges and 1,730 um on the east and west edges. Pads are 80 um wide and
+south edges and 1,810 um on the east and west edges. Pads are 80 um wide and
 are spread evenly over each stretch of an edge. The stretches flanking the
-reserved corner end at die x = 1,110 um and y = 910 um and carry only I/O-ring
+reserved corner end at die x = 1,110 um and y = 937 um and carry only I/O-ring
 supplies and fillers.
 
 .. list-table::
@@ -766,17 +768,17 @@ supplies and fillers.
    * - west above the corner
      - IOVSS and IOVDD beside B0, ``tag_data[10:0]``
      - 13 / 14
-     - 87.7
+     - 91.8
    * - west beside the corner
      - 3 I/O supplies
      - 3 / 7
-     - 196.7
+     - 205.7
    * - east
      - from the south: I/O supply, VDD, VSS, ``irq``, ``lock``, I/O supply,
        ``rst_n``, VSS, ``core_clk``, VDD, I/O supply, ``spi_miso``,
        ``spi_mosi``, ``spi_cs_n``, ``spi_sck``
-     - 15 / 21
-     - 115.3
+     - 15 / 22
+     - 120.7
    * - south beside the corner
      - 3 I/O supplies
      - 3 / 9
