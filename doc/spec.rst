@@ -1004,10 +1004,7 @@ balancing delay behind the gates that stop:
   The tree builder balances the two legs against each other, so both cross
   the chip and the tag domain ends up to 0.5 ns after the core in shift mode,
   inside that mode's bound of 0.8 ns. A leg that ends early gets a delay
-  chain before its mux input, at the tree stage and again in each round of
-  the ECO, whose balance moves the core registers later. Balanced at the
-  tree stage only, the SPI domain ended 0.86 ns before the core in shift
-  mode on a trial layout.
+  chain before its mux input at the tree stage.
 - ``tag_clk``. The capture register, the write pointer, the overflow count,
   the read-pointer synchronizers and both reset synchronizers of the tag
   domain (the domain's own and the FIFO write side's) stand in one cluster by
@@ -1021,28 +1018,25 @@ balancing delay behind the gates that stop:
 - Routing. The root's nets are routed with a non-default rule of double
   width and spacing. With the rule on every level, or on the upper half of
   the levels, the router took 15 to 17 subtree nets in the hub two to seven
-  times round their pins, so the subtrees route without it. After detailed
-  routing each clock net's routed length is compared with the shortest
-  rectilinear spanning tree of its pins, which is at most 1.5 times their
-  Steiner length. A net routed more than 1.5 times that length and 50 um over
-  it is listed as a detour at that stage, and the spread check on the
-  extracted layout decides whether its sinks' arrival moved too far.
-- Checks in the flow. The spread is measured after the tree, after detailed
-  routing and after the ECO, at the slow and fast corners, and the flow stops
-  after the tree and after the ECO where it is over the bound. Routed wires
-  move the subtrees by up to 0.1 ns against the placement's estimate, and a
-  few clock nets with pins on both sides of a macro row are routed round the
-  row through a gap, which leaves their registers up to 0.3 ns late. Which
-  nets those are changes with the routing, so the ECO balances the tree
-  again on the extracted layout, in up to three rounds, to 20 ps inside the
-  bound. There a chain follows its net's driver and never goes on a net
-  that other loads share, since that net would be routed again and move
-  them, and it aims 40 ps short of the target, since the routing of its own
-  wires only adds to it. Its timing repair holds every cell and net of the tree, and pads
-  hold to 0.05 ns, against the tree stage's 0.1 ns on placement estimates.
-  Global routing already makes these detours, but its estimate of the long
-  clock nets is off by up to 0.3 ns per register against the extraction, so
-  a balance before detailed routing did not hold after it.
+  times round their pins, so the subtrees route without it. The clock nets
+  are globally routed first, on their own, and the signal nets after them
+  around their routes. Routed together, about ten clock nets that cross a
+  macro row met the hub's traffic in the gaps between the macros and went
+  round the row's end at two to three times their pins' span, which left
+  their registers up to 0.45 ns late. After detailed routing each clock
+  net's routed length is compared with the shortest rectilinear spanning
+  tree of its pins, which is at most 1.5 times their Steiner length. A net
+  routed more than 1.5 times that length and 50 um over it is listed as a
+  detour, and the spread check on the extracted layout decides whether its
+  sinks' arrival moved too far.
+- Checks in the flow. The spread is measured after the tree, after global
+  routing, after detailed routing and after the ECO, at the slow and fast
+  corners. The flow stops after the tree, after detailed routing and after
+  the ECO where it is over the bound. After global routing it is only
+  reported, because the estimate there reads up to 0.1 ns wide of the
+  extraction per register. The ECO leaves every cell and net of the tree as
+  it is. Its timing repair pads hold to 0.05 ns, against the tree stage's
+  0.1 ns on placement estimates.
 
 Hold across branches. A register behind a gate and one on a free-running
 branch see the same balancing delay at each corner only to within the delay

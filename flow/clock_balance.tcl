@@ -19,13 +19,6 @@ set ::balance_small {sg13g2_buf_2 0.14}
 set ::balance_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.30 sg13g2_dlygate4sd1_1 0.21 sg13g2_buf_1 0.10}
 set ::balance_last_delay 0.13
 
-# A chain may go in front of a tree buffer's input on a net that the buffer
-# shares with others only before routing. On a routed layout that net would
-# be routed again and move its other loads, so there the chain follows the
-# net's driver instead. A chain there also aims short of its target by a
-# margin, since the routing of its new wires can only add to it.
-set ::balance_ahead_shared 1
-set ::balance_margin_ns 0.0
 set ::balance_floor_ns 0.100
 set ::balance_overshoot_ns 0.030
 set ::balance_chains [dict create]
@@ -174,12 +167,12 @@ proc balance_chain {name need {pins {}}} {
   # head.
   set pin [get_pins $name]
   set ahead {}
-  if {[llength $pins] == 1 && $::balance_ahead_shared
+  if {[llength $pins] == 1
       && [regexp {^sg13g2_(buf|inv|dlygate)} [get_property [[get_pins $pins] instance] ref_name]]} {
     set ahead [get_pins $pins]
   } elseif {[llength $pins] == 0} {
     set instance [$pin instance]
-    if {$::balance_ahead_shared && [regexp {^sg13g2_(buf|inv|dlygate)} [get_property $instance ref_name]]} {
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property $instance ref_name]]} {
       set ahead [get_pins -of_objects $instance -filter "direction==input"]
     } else {
       set net_loads [get_pins -quiet -of_objects [$pin net] -filter "direction==input"]
@@ -267,7 +260,7 @@ proc balance_net {name added target} {
   if {$late < 0} {
     return
   }
-  set need [expr {$target - $late - $added - $::balance_margin_ns}]
+  set need [expr {$target - $late - $added}]
   set whole [expr {[dict get $gated $name] || ![dict get $quiet $name]}]
   set busy_added $added
   if {$need > $::balance_floor_ns && $whole && $name ni $::balance_banned} {
@@ -295,7 +288,7 @@ proc balance_net {name added target} {
         set busy_late [expr {max($busy_late, [dict get $::balance_sink_times [lindex $load 1]])}]
       }
     }
-    set busy_need [expr {$target - $busy_late - $added - $::balance_margin_ns}]
+    set busy_need [expr {$target - $busy_late - $added}]
     if {[llength $pins] > 0 && $busy_late > 0 && $busy_need > $::balance_floor_ns} {
       set busy_added [expr {$added + 1.2 * [balance_chain $name $busy_need $pins]}]
     }
@@ -312,10 +305,8 @@ proc balance_net {name added target} {
 }
 
 # ROUNDS
-# On the tree as built, rounds run on placement estimates until no chain is
-# added. On a routed layout one pass runs on the extracted parasitics, and the
-# ECO that calls it routes the new cells.
-proc balance_clocks {rounds placed} {
+# Rounds run on placement estimates until no chain is added.
+proc balance_clocks {rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set before $::balance_added
     foreach clock $::balance_clock_names {
@@ -345,11 +336,6 @@ proc balance_clocks {rounds placed} {
       }
     }
     puts "Clock balance round $round: [expr {$::balance_added - $before}] cells added"
-    if {!$placed} {
-      # On a routed layout the caller legalizes, routes and extracts.
-      set ::balance_chains [dict create]
-      break
-    }
     detailed_placement
     estimate_parasitics -placement
 
@@ -388,11 +374,9 @@ proc balance_clocks {rounds placed} {
 # In shift mode scan_clk reaches the tag and SPI domains from the core_clk
 # root through the test-mode gate and the second input of their clock muxes,
 # earlier than the core registers. A delay chain right before each mux input
-# brings each domain to the latest core sink. It runs only in test mode. On
-# the tree as built, rounds run on placement estimates; on a routed layout
-# one pass runs on the extracted parasitics, and the ECO routes the new
-# cells, since the ECO's balance moves the core registers later.
-proc balance_scan_legs {mode clock muxes {placed 1}} {
+# brings each domain to the latest core sink. It runs only in test mode, in
+# rounds on placement estimates.
+proc balance_scan_legs {mode clock muxes} {
   set_mode $mode
 
   # The tree builder balances the leg to the tag mux against the leg to the
@@ -409,15 +393,13 @@ proc balance_scan_legs {mode clock muxes {placed 1}} {
     }
   }
   set target [tcl::mathfunc::max {*}[dict values $core]]
-  if {$placed} {
-    estimate_parasitics -placement
-  }
+  estimate_parasitics -placement
   for {set round 1} {$round <= 4} {incr round} {
     set added 0
     foreach mux $muxes {
       balance_walk $clock [get_pins $mux/X]
       set late [tcl::mathfunc::max {*}[dict values $sinks]]
-      set need [expr {$target - $late - $::balance_margin_ns}]
+      set need [expr {$target - $late}]
       if {$round == 1} {
         set last [lindex [lsort -real -stride 2 -index 1 -decreasing [dict get [dict create x $sinks] x]] 0]
         puts "Scan leg $mux: latest sink $last"
@@ -433,7 +415,7 @@ proc balance_scan_legs {mode clock muxes {placed 1}} {
         }
       }
     }
-    if {$added == 0 || !$placed} break
+    if {$added == 0} break
     detailed_placement
     estimate_parasitics -placement
   }

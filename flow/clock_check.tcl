@@ -1,10 +1,12 @@
 # CLOCK CHECKS IN THE FLOW
 # The specification bounds the spread of every clock's sinks at 300 ps in each
-# mode and at each corner. The flow stops after the tree and after the ECO
-# where it is over, so that a tree that misses is not routed and a layout
-# that misses is not carried on to sign-off. After detailed routing it is
-# read and the ECO balances it again. The late arrival at the slow corner and
-# the early one at the fast corner are read on the parasitics of the stage.
+# mode and at each corner. The flow stops after the tree, after detailed
+# routing and after the ECO where it is over, so that a tree that misses is
+# not routed and a layout that misses is not carried on to sign-off. After
+# global routing it is only reported, since the estimate there reads up to
+# 0.1 ns wide of the extracted layout. The late arrival at the slow corner
+# and the early one at the fast corner are read on the parasitics of the
+# stage.
 set ::clock_spread_bound_ns 0.300
 set ::clock_spread_clocks {core_clk tag_clk}
 
@@ -58,10 +60,11 @@ proc clock_spread_check {stage} {
 # A clock net routed far longer than its pins need moves its sinks. The
 # routed length is compared with the shortest rectilinear spanning tree of
 # its pins, which is at most 1.5 times their Steiner length, so a net over
-# 1.5 times that tree and 50 um is a detour. Detours are listed at the stage
-# that made them. They come from global routing across the crowded hub,
-# which a second routing pass meets again, so the flow goes on and the
-# spread measured on the extracted layout decides.
+# 1.5 times that tree and 50 um is a detour. Detours are listed after
+# detailed routing. With the clock nets routed first, those left are nets
+# with pins on both sides of a macro row away from its gaps, which have to go
+# round a macro, so the flow goes on and the spread measured on the
+# extracted layout decides.
 proc clock_net_span {net} {
   set points {}
   foreach iterm [$net getITerms] {
@@ -132,6 +135,6 @@ proc clock_detour_check {stage} {
     utl::error FLW 653 "$stage: no routed clock nets"
   }
   if {[llength $detours] > 0} {
-    utl::warn FLW 654 "[llength $detours] clock nets detoured after $stage; the spread check after the ECO judges them"
+    utl::warn FLW 654 "[llength $detours] clock nets detoured after $stage; the spread check on the extracted layout judges them"
   }
 }

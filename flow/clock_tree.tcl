@@ -35,7 +35,7 @@ estimate_parasitics -placement
 # The tree as built, before balancing and repair
 write_db $::env(RESULTS_DIR)/4_0_tree.odb
 source [file join [file dirname [info script]] clock_balance.tcl]
-balance_clocks 6 1
+balance_clocks 6
 
 puts "Before repair"
 report_worst_slack -max -digits 3

@@ -71,15 +71,14 @@ puts "Routed layout before the ECO"
 report_mode_slack
 report_limits $::env(REPORTS_DIR)/6_eco_limits_0.rpt
 source [file join $project_dir flow clock_check.tcl]
-source [file join $project_dir flow clock_balance.tcl]
-set spread [clock_spread_worst "detailed routing"]
 
 # CLOCK NETS
-# Routed wires load long subtrees more than the placement's estimate did,
-# so the tree is balanced again on the extracted layout in each round where
-# the spread is over, by delay cells that the round then routes. The repair
-# itself changes data paths only: every cell and net of the clock tree is
-# held while it runs.
+# The clock nets were routed ahead of the signal nets, each its shortest way,
+# so the tree keeps its balance through routing. The flow stops here where
+# the spread after detailed routing is over the bound. The repair changes
+# data paths only: every cell and net of the clock tree is held while it runs.
+clock_spread_check "detailed routing"
+
 proc hold_clock_tree {hold} {
   if {!$hold} {
     foreach object $::clock_held {
@@ -113,9 +112,6 @@ proc hold_clock_tree {hold} {
 # lift 11 ends from 0.078 to 0.1 ns.
 set ::env(HOLD_SLACK_MARGIN) 0.05
 
-# Rounds go on until the spread is 20 ps inside the bound, so that the
-# sign-off extraction's own reading keeps clear of it.
-set spread_aim [expr {$::clock_spread_bound_ns - 0.020}]
 set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {
 
@@ -131,18 +127,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   foreach net [$block getNets] {
     dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
   }
-
-  # Clock balance
-  # The free-running registers stand in the root's clusters beside the unit
-  # gates, and a chain shared with the gates open in idle is held back by the
-  # latest of them. Here every early branch takes its own delay.
-  if {$spread > $spread_aim} {
-    set ::balance_busy_gates {}
-    set ::balance_ahead_shared 0
-    set ::balance_margin_ns 0.04
-    balance_clocks 1 0
-  }
-  balance_scan_legs shift scan_clk {u_core.u_clock_reset.u_tag_clock_mux.u_cell u_core.u_clock_reset.u_spi_clock_mux.u_cell} 0
 
   # Repair
   puts "ECO round $round: [hold_clock_tree 1] clock tree cells and nets held"
@@ -219,8 +203,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   puts "Routed layout after ECO round $round"
   set worst_hold [report_mode_slack]
   set misses [report_limits $::env(REPORTS_DIR)/6_eco_limits_$round.rpt]
-  set spread [clock_spread_worst "ECO round $round"]
-  if {$misses == 0 && $worst_hold >= 0 && $spread <= $spread_aim} {
+  clock_spread_worst "ECO round $round"
+  if {$misses == 0 && $worst_hold >= 0} {
     break
   }
 }

@@ -17,7 +17,6 @@ export HOLD_SLACK_MARGIN = 0.1
 # GLOBAL ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/row_capacity.tcl
 
 # DETAILED ROUTING
 # A clock net that the router took far round its pins stops the flow here.
