@@ -45,8 +45,12 @@ release_1_2        sign-off from a      +0.109    0          +0.057   not read  
                    clean clone of
                    f56d243, release
                    run
-clock_routes       detailed routing,    see       see        see      not read              not run  as release_1_2
-                   trials g1 and g2     record    record     record
+clock_routes       final database,      see       see        see      12 tracks on 8 edges  not run  as release_1_3
+                   trials g1, g2, c1    record    record     record   (c1)
+release_1_3        sign-off from a      +0.096    0          +0.091   12 tracks on 8 edges  0        967,957 um2, 52.6% of the L
+                   clean clone of
+                   2bb9570, release
+                   run
 =================  ===================  ========  =========  =======  ====================  =======  ===========================
 
 For ``first_route`` the WNS is between registers at the slow corner, the TNS
