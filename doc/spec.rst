@@ -1212,11 +1212,11 @@ We hold idle to the stricter
 reading of its limit, 15% of the full-load standard-cell power rather than of
 the total.
 
-Measured on the layout of release 1.2 (run ``release_1_2``) at the typical
-corner, full load takes 40.7 mW (standard cells 28.7), idle 4.19 mW with
-4.15 mW in standard cells, which is 14.5% of full load, and partial load
-12.3 mW, whose core power is 30.2% of full load. Release 1.1 gave 19.0% and
-32.4%, release 1.0 22.9% and 34.9%.
+Measured on the layout of release 1.3 (run ``release_1_3``) at the typical
+corner, full load takes 40.2 mW (standard cells 28.2), idle 4.09 mW with
+4.05 mW in standard cells, which is 14.4% of full load, and partial load
+12.1 mW, whose core power is 30.0% of full load. Release 1.2 gave 14.5% and
+30.2%, release 1.1 19.0% and 32.4%, release 1.0 22.9% and 34.9%.
 
 Static IR drop
 ~~~~~~~~~~~~~~
