@@ -1029,11 +1029,10 @@ balancing delay behind the gates that stop:
   routed more than 1.5 times that length and 50 um over it is listed as a
   detour, and the spread check on the extracted layout decides whether its
   sinks' arrival moved too far.
-- Checks in the flow. The spread is measured after the tree, after global
-  routing, after detailed routing and after the ECO, at the slow and fast
-  corners. The flow stops after the tree, after detailed routing and after
-  the ECO where it is over the bound. After global routing it is only
-  reported, because the estimate there reads up to 0.1 ns wide of the
+- Checks in the flow. The spread is measured after the tree, after
+  detailed routing and after the ECO, at the slow and fast corners, and the
+  flow stops where it is over the bound. It is not judged after global
+  routing, because the estimate there reads up to 0.1 ns wide of the
   extraction per register. The ECO leaves every cell and net of the tree as
   it is. Its timing repair pads hold to 0.05 ns, against the tree stage's
   0.1 ns on placement estimates.

@@ -2,11 +2,11 @@
 # The specification bounds the spread of every clock's sinks at 300 ps in each
 # mode and at each corner. The flow stops after the tree, after detailed
 # routing and after the ECO where it is over, so that a tree that misses is
-# not routed and a layout that misses is not carried on to sign-off. After
-# global routing it is only reported, since the estimate there reads up to
-# 0.1 ns wide of the extracted layout. The late arrival at the slow corner
-# and the early one at the fast corner are read on the parasitics of the
-# stage.
+# not routed and a layout that misses is not carried on to sign-off. The
+# estimate after global routing reads up to 0.1 ns wide of the extracted
+# layout at best, so the spread is not judged there. The late arrival at the
+# slow corner and the early one at the fast corner are read on the
+# parasitics of the stage.
 set ::clock_spread_bound_ns 0.300
 set ::clock_spread_clocks {core_clk tag_clk}
 

@@ -65,12 +65,7 @@ repair_antennas
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
-# SPREAD ON THE GLOBAL ROUTES
-# Read with the extraction rules, which the repairs above do not use.
-set_extraction_rules_file $::env(RCX_RULES)
 estimate_parasitics -global_routing
-source [file join $project_dir flow clock_check.tcl]
-clock_spread_worst "global routing"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
