@@ -40,11 +40,11 @@ tree crosses the row twice.
 Balance on the global routes (g1, g2)
 -------------------------------------
 
-- A length limit on the clock nets. ``set_net_routing -max_length`` at 1.2
-  times each net's spanning tree plus 20 um, on the 2,014 clock nets with a
-  span of 50 um or more, before global routing. The global routes came out
-  the same to the micron (``clknet_2_0__f__00952_`` at 1,922.4 um again), and
-  so did the spread.
+- A length limit on the clock nets, a setting of the router's own
+  (``tools/README.rst``), at 1.2 times each net's spanning tree plus 20 um,
+  on the 2,014 clock nets with a span of 50 um or more, before global
+  routing. The global routes came out the same to the micron
+  (``clknet_2_0__f__00952_`` at 1,922.4 um again), and so did the spread.
 - g1: the balance of ``flow/clock_balance.tcl`` after global routing, on
   the estimate with the extraction rules, with chains after each net's
   driver and the scan legs balanced again, then incremental global routing.
@@ -113,7 +113,8 @@ c1     clock nets routed first           0.367      0.256      0.255
 
 Worst ``core_clk`` spread in ns, slow or fast corner, whichever is larger.
 The estimate after global routing is read with the extraction rules; on c1
-it is 0.11 ns wider than the extraction, so the flow only reports it there.
+it is 0.11 ns wider than the extraction, so the flow does not judge the
+spread there.
 On c1 the ECO held every clock cell and net, ran one round and ended with
 setup +0.098 ns and hold +0.091 ns on its own extraction.
 

@@ -9,8 +9,11 @@ TREE_STAGE=6_final``, ``make flow-picture-routed``, ``make power-breakdown``
 and ``make handoff`` ran on the same clone afterwards, and
 ``signoff run signoff/galah.toml --release`` on the same build (see "Release
 run"). The sign-off command gives SIGNOFF PASS and every one of our checks
-passes, so the chip is signed off. The commits after 2bb9570 change records
-and documents only.
+passes, so the chip is signed off. Commits d6d0d3b and 9de83e8 take out the
+spread report that the global routing stage printed on its estimate.
+Rebuilt from them, the flow writes the same global and detailed routing
+databases and the same final DEF and netlist, byte for byte. The other
+commits after 2bb9570 change records and documents only.
 
 Against release 1.2 (``runs/release_1_2``) the RTL, constraints, floorplan,
 placement and clock tree are the same; the tree stage builds the same
