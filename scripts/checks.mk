@@ -1,10 +1,20 @@
 # INPUTS
-# The checks read the final layout unless told otherwise, for example
-# CHECKS_STAGE=3_place for the placed design.
-CHECKS_DIR := build/checks
+# The checks read release 1.3's final layout unless told otherwise. Another
+# layout comes with its results folder, output folder, sign-off configuration
+# and design file, for example the ECO's:
+#   make checks checks-sim CHECKS_RESULTS=build/flow/results/ihp-sg13g2/galah/eco1 \
+#     CHECKS_DIR=build/checks/galah_eco1 CHECKS_CONFIG=signoff/galah_eco1.toml \
+#     CHECKS_DESIGN=build/eco1/src/design.json
+# CHECKS_STAGE=3_place reads the placed design.
+CHECKS_RESULTS ?= $(FLOW_RESULTS)
+CHECKS_DIR ?= build/checks
+CHECKS_CONFIG ?= $(SIGNOFF_CONFIG)
+CHECKS_LIMITS ?= $(patsubst %.toml,%.limits.toml,$(CHECKS_CONFIG))
+CHECKS_DESIGN ?= design.json
+CHECKS_CONSTRAINTS ?= constraints
 CHECKS_STAGE ?= 6_final
-CHECKS_DEF ?= $(FLOW_RESULTS)/$(CHECKS_STAGE).def
-CHECKS_NETLIST ?= $(FLOW_RESULTS)/$(CHECKS_STAGE).v
+CHECKS_DEF ?= $(CHECKS_RESULTS)/$(CHECKS_STAGE).def
+CHECKS_NETLIST ?= $(CHECKS_RESULTS)/$(CHECKS_STAGE).v
 CHECKS_PARASITICS ?= extract
 CHECKS_THREADS := 4
 
@@ -24,9 +34,12 @@ CHECKS_LIBERTY_fast := $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
   $(CHECKS_PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(foreach name,$(CHECKS_SRAM_NAMES),$(CHECKS_SRAM)/lib/$(name)_fast_1p32V_m55C.lib)
 
-.PHONY: checks gating-fraction utilization clock-skew timing-report power-ratios power-breakdown ir-maps checks-cases
+.PHONY: checks gating-fraction utilization clock-skew timing-report signoff-timing power-ratios power-breakdown ir-maps checks-cases
 
 checks: gating-fraction utilization clock-skew power-ratios ir-maps check-routed-layers
+
+# The routed-layer check reads the final layout of the same results folder.
+check-routed-layers: ROUTED_DEF = $(CHECKS_RESULTS)/6_final.def
 
 # CLOCK GATING
 gating-fraction:
@@ -45,15 +58,18 @@ utilization:
 	  status=$$?; grep '^\(PASS\|FAIL\|Floorplan\)' $(CHECKS_DIR)/utilization/utilization.log; \
 	  grep -q '^PASS utilization' $(CHECKS_DIR)/utilization/utilization.log && [ $$status -eq 0 ]
 
-# CLOCK SKEW
-# One session for each mode and corner. The parasitics are extracted once
-# from the routed layout; CHECKS_PARASITICS=estimate takes placement
-# estimates instead, which serve only until the layout is routed.
+# CORNER PARASITICS
+# One extraction of the routed layout serves every corner. As in sign-off and
+# the flow's ECO stage, its capacitance is taken 12% higher at the slow corner
+# and 12% lower at the fast one, by the unit line of each corner's copy. The
+# timing scripts refuse a copy whose unit line is not their corner's.
 CLOCK_DIR := $(CHECKS_DIR)/clock
-CLOCK_MODES := func shift bist
 CLOCK_CORNERS := slow typ fast
+CHECKS_CAPACITANCE_slow := 1.12
+CHECKS_CAPACITANCE_typ := 1
+CHECKS_CAPACITANCE_fast := 0.88
 CLOCK_SPEF := $(CLOCK_DIR)/$(notdir $(basename $(CHECKS_DEF))).spef
-CLOCK_FORMAT := "%-9s %-6s %-6s %6s %5s %5s %8s %8s %8s %8s %8s %13s %8s %6s %-9s %s\n"
+CLOCK_CORNER_SPEFS := $(foreach corner,$(CLOCK_CORNERS),$(basename $(CLOCK_SPEF))_$(corner).spef)
 
 $(CLOCK_SPEF): $(CHECKS_DEF) scripts/extract_parasitics.tcl
 	@mkdir -p $(CLOCK_DIR)
@@ -62,16 +78,35 @@ $(CLOCK_SPEF): $(CHECKS_DEF) scripts/extract_parasitics.tcl
 	  openroad -no_init -threads $(CHECKS_THREADS) -exit scripts/extract_parasitics.tcl > $(CLOCK_DIR)/extract.log 2>&1 \
 	  || { tail -5 $(CLOCK_DIR)/extract.log; rm -f $@; exit 1; }
 
-clock-skew: $(if $(filter estimate,$(CHECKS_PARASITICS)),,$(CLOCK_SPEF))
+$(CLOCK_CORNER_SPEFS): $(basename $(CLOCK_SPEF))_%.spef: $(CLOCK_SPEF)
+	@[ "$$(sed -n '/^\*C_UNIT /p;/^\*NAME_MAP/q;/^\*D_NET/q' $<)" = "*C_UNIT 1 PF" ] || \
+	  { echo "FAIL extraction: $< does not give its capacitance in units of 1 PF"; exit 1; }
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(CHECKS_CAPACITANCE_$*) PF/' $< > $@.new
+	@mv $@.new $@
+
+# CLOCK SKEW
+# One session for each mode and corner, on that corner's parasitics.
+# CHECKS_PARASITICS=estimate takes placement estimates instead, which serve
+# only until the layout is routed.
+CLOCK_MODES := func shift bist
+CLOCK_FORMAT := "%-9s %-6s %-6s %6s %5s %5s %8s %8s %8s %8s %8s %13s %8s %6s %-9s %s\n"
+
+# $(1) corner, for the shell
+clock_corner_settings = case $(1) in \
+  slow) lib="$(CHECKS_LIBERTY_slow)"; scale=$(CHECKS_CAPACITANCE_slow);; \
+  typ) lib="$(CHECKS_LIBERTY_typ)"; scale=$(CHECKS_CAPACITANCE_typ);; \
+  fast) lib="$(CHECKS_LIBERTY_fast)"; scale=$(CHECKS_CAPACITANCE_fast);; esac
+
+clock-skew: $(if $(filter estimate,$(CHECKS_PARASITICS)),,$(CLOCK_CORNER_SPEFS))
 	@mkdir -p $(CLOCK_DIR)
 	@rm -f $(CLOCK_DIR)/*.rows $(CLOCK_DIR)/*.status
 	@for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do echo $$mode $$corner; done; done | \
 	  xargs -P $(CHECKS_THREADS) -L 1 sh -c ' \
-	    case $$1 in slow) lib="$(CHECKS_LIBERTY_slow)";; typ) lib="$(CHECKS_LIBERTY_typ)";; fast) lib="$(CHECKS_LIBERTY_fast)";; esac; \
+	    $(call clock_corner_settings,$$1); \
 	    CHECKS_MODE=$$0 CHECKS_CORNER=$$1 CHECKS_LIBERTY="$$lib" CHECKS_LEFS="$(CHECKS_LEFS)" \
-	    CHECKS_DEF=$(CHECKS_DEF) CHECKS_SDC=constraints/galah_$$0.sdc \
-	    CHECKS_PARASITICS=$(if $(filter estimate,$(CHECKS_PARASITICS)),estimate,$(CLOCK_SPEF)) \
-	    CHECKS_RC=$(CHECKS_PLATFORM)/setRC.tcl \
+	    CHECKS_DEF=$(CHECKS_DEF) CHECKS_SDC=$(CHECKS_CONSTRAINTS)/galah_$$0.sdc \
+	    CHECKS_PARASITICS=$(if $(filter estimate,$(CHECKS_PARASITICS)),estimate,$(basename $(CLOCK_SPEF))_$$1.spef) \
+	    CHECKS_CAPACITANCE_SCALE=$$scale CHECKS_RC=$(CHECKS_PLATFORM)/setRC.tcl \
 	    CHECKS_ROWS=$(CLOCK_DIR)/$$0_$$1.rows CHECKS_ARRIVALS=$(CLOCK_DIR)/$$0_$$1.arrivals \
 	    openroad -no_init -threads 1 -exit scripts/clock_skew.tcl > $(CLOCK_DIR)/$$0_$$1.log 2>&1; \
 	    echo $$? > $(CLOCK_DIR)/$$0_$$1.status'
@@ -91,23 +126,34 @@ clock-skew: $(if $(filter estimate,$(CHECKS_PARASITICS)),,$(CLOCK_SPEF))
 
 # TIMING REPORT
 # Worst setup and hold slack of each capturing clock in every mode and corner,
-# on the same extracted parasitics as the clock check, for the release record.
-timing-report: $(CLOCK_SPEF)
+# on the same corner parasitics as the clock check. The release record takes
+# its figures from the sign-off command instead (signoff-timing).
+timing-report: $(CLOCK_CORNER_SPEFS)
 	@mkdir -p $(CLOCK_DIR)
 	@rm -f $(CLOCK_DIR)/*.timing
 	@for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do echo $$mode $$corner; done; done | \
 	  xargs -P $(CHECKS_THREADS) -L 1 sh -c ' \
-	    case $$1 in slow) lib="$(CHECKS_LIBERTY_slow)";; typ) lib="$(CHECKS_LIBERTY_typ)";; fast) lib="$(CHECKS_LIBERTY_fast)";; esac; \
+	    $(call clock_corner_settings,$$1); \
 	    CHECKS_MODE=$$0 CHECKS_CORNER=$$1 CHECKS_LIBERTY="$$lib" CHECKS_LEFS="$(CHECKS_LEFS)" \
-	    CHECKS_DEF=$(CHECKS_DEF) CHECKS_SDC=constraints/galah_$$0.sdc CHECKS_PARASITICS=$(CLOCK_SPEF) \
+	    CHECKS_DEF=$(CHECKS_DEF) CHECKS_SDC=$(CHECKS_CONSTRAINTS)/galah_$$0.sdc \
+	    CHECKS_PARASITICS=$(basename $(CLOCK_SPEF))_$$1.spef CHECKS_CAPACITANCE_SCALE=$$scale \
 	    CHECKS_ROWS=$(CLOCK_DIR)/$$0_$$1.timing \
 	    openroad -no_init -threads 1 -exit scripts/timing_report.tcl > $(CLOCK_DIR)/$$0_$$1.timing.log 2>&1'
 	@echo "Worst slack by capturing clock in ns (setup, hold, then their endpoints)"
 	@status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
 	  if grep -q "^DONE timing-report $$mode $$corner" $(CLOCK_DIR)/$${mode}_$${corner}.timing.log; then \
 	    cat $(CLOCK_DIR)/$${mode}_$${corner}.timing; \
-	  else echo "FAIL timing-report $$mode $$corner: no result"; tail -3 $(CLOCK_DIR)/$${mode}_$${corner}.timing.log; status=1; fi; \
+	  else grep -h '^FAIL' $(CLOCK_DIR)/$${mode}_$${corner}.timing.log || \
+	    echo "FAIL timing-report $$mode $$corner: no result"; tail -3 $(CLOCK_DIR)/$${mode}_$${corner}.timing.log; status=1; fi; \
 	done; done; exit $$status
+
+# SIGN-OFF TIMING
+# Setup and hold slack of every mode and corner as the sign-off command
+# reported them, for the release record. Nothing is timed again here.
+SIGNOFF_REPORT ?= build/signoff/$(notdir $(basename $(CHECKS_CONFIG)))/report.json
+
+signoff-timing:
+	@python3 scripts/signoff_timing.py --config $(CHECKS_CONFIG) --report $(SIGNOFF_REPORT)
 
 # POWER RATIOS
 # Sign-off's power check runs once for each workload, which it takes from
@@ -115,13 +161,13 @@ timing-report: $(CLOCK_SPEF)
 # run also gives the static drop.
 POWER_DIR := $(CHECKS_DIR)/power
 POWER_WORKLOADS := load_full load_idle load_partial
-POWER_RESULTS ?= $(FLOW_RESULTS)
-POWER_INPUTS := $(POWER_RESULTS)/6_final.def design.json $(SIGNOFF_CONFIG) $(wildcard tb/*)
+POWER_RESULTS ?= $(CHECKS_RESULTS)
+POWER_INPUTS := $(POWER_RESULTS)/6_final.def $(CHECKS_DESIGN) $(CHECKS_CONFIG) $(wildcard tb/*)
 comma := ,
 
 $(POWER_DIR)/%/report.json: $(POWER_INPUTS)
 	@mkdir -p $(POWER_DIR)
-	-signoff run $(SIGNOFF_CONFIG) --only power$(if $(filter load_full,$*),$(comma)ir) -D workload=$* -D results=$(POWER_RESULTS) \
+	-signoff run $(CHECKS_CONFIG) --only power$(if $(filter load_full,$*),$(comma)ir) -D workload=$* -D results=$(POWER_RESULTS) \
 	  -j $(CHECKS_THREADS) --out $(POWER_DIR)/$* > $(POWER_DIR)/$*.log 2>&1
 	@tail -3 $(POWER_DIR)/$*.log
 
@@ -153,12 +199,13 @@ IR_SOURCE ?= $(POWER_DIR)/load_full/ir
 
 ir-maps: $(POWER_DIR)/load_full/report.json
 	@mkdir -p $(IR_DIR)
-	@python3 scripts/ir_maps.py --source $(IR_SOURCE) --limits signoff/galah.limits.toml --out $(IR_DIR)
+	@python3 scripts/ir_maps.py --source $(IR_SOURCE) --limits $(CHECKS_LIMITS) --out $(IR_DIR)
 
 # BAD INPUTS
 # Each case must give its check the listed outcome with the listed text in a
 # verdict line, so that a case failing for another reason counts as a miss.
-# The clock cases run at the slow corner on placement estimates.
+# The clock and timing cases run at the slow corner, on the SPEF named after
+# the layout and constraints (DEF:SDC:SPEF) or else on placement estimates.
 CHECKS_CASES := tests/cases/checks
 
 checks-cases:
@@ -173,11 +220,15 @@ checks-cases:
 	      utilization) output=$$(FLOORPLAN_DEF=tests/cases/floorplan/$$input ONLY_CHECKS=utilization \
 	        FLOW_SETTINGS=tests/cases/floorplan/settings_metal5.mk \
 	        openroad -no_init -threads 1 -exit scripts/check_floorplan.tcl 2>&1);; \
-	      clock) output=$$(CHECKS_MODE=case CHECKS_CORNER=slow CHECKS_LIBERTY="$(CHECKS_LIBERTY_slow)" \
-	        CHECKS_LEFS="$(CHECKS_LEFS)" CHECKS_DEF=$(CHECKS_CASES)/clock/$${input%%:*} \
-	        CHECKS_SDC=$(CHECKS_CASES)/clock/$${input##*:} CHECKS_PARASITICS=estimate CHECKS_RC=$(CHECKS_PLATFORM)/setRC.tcl \
-	        CHECKS_ROWS=$(CHECKS_DIR)/cases/clock.rows CHECKS_ARRIVALS=$(CHECKS_DIR)/cases/clock.arrivals \
-	        openroad -no_init -threads 1 -exit scripts/clock_skew.tcl 2>&1);; \
+	      clock|timing) IFS=: read -r def sdc spef <<< "$$input"; \
+	        output=$$(CHECKS_MODE=case CHECKS_CORNER=slow CHECKS_LIBERTY="$(CHECKS_LIBERTY_slow)" \
+	        CHECKS_LEFS="$(CHECKS_LEFS)" CHECKS_DEF=$(CHECKS_CASES)/clock/$$def CHECKS_SDC=$(CHECKS_CASES)/clock/$$sdc \
+	        CHECKS_PARASITICS=$${spef:+$(CHECKS_CASES)/clock/}$${spef:-estimate} \
+	        CHECKS_CAPACITANCE_SCALE=$(CHECKS_CAPACITANCE_slow) CHECKS_RC=$(CHECKS_PLATFORM)/setRC.tcl \
+	        CHECKS_ROWS=$(CHECKS_DIR)/cases/$$check.rows CHECKS_ARRIVALS=$(CHECKS_DIR)/cases/clock.arrivals \
+	        openroad -no_init -threads 1 -exit scripts/$$([ $$check = clock ] && echo clock_skew || echo timing_report).tcl 2>&1);; \
+	      signoff-timing) output=$$(python3 scripts/signoff_timing.py --config $(SIGNOFF_CONFIG) \
+	        --report $(CHECKS_CASES)/signoff_timing/$$input 2>&1);; \
 	      extraction) output=$$(CHECKS_LEFS="$(CHECKS_LEFS)" CHECKS_DEF=$(CHECKS_CASES)/clock/$$input \
 	        CHECKS_SPEF=$(CHECKS_DIR)/cases/extracted.spef CHECKS_RCX_RULES=$(CHECKS_PLATFORM)/rcx_patterns.rules \
 	        openroad -no_init -threads 1 -exit scripts/extract_parasitics.tcl 2>&1);; \

@@ -27,13 +27,37 @@ foreach liberty $::env(CHECKS_LIBERTY) {
 read_def $::env(CHECKS_DEF)
 
 # PARASITICS
-# Extracted parasitics come as a SPEF from the routed layout. Estimates from
-# placement serve only to develop the check and are marked in every row.
+# Extracted parasitics come as a SPEF from the routed layout, one copy for
+# each corner with its capacitance scale in the unit line. A copy with another
+# scale is refused, so that no corner reads another corner's parasitics.
+# Estimates from placement serve only to develop the check and are marked in
+# every row.
 set parasitics $::env(CHECKS_PARASITICS)
 if {$parasitics eq "estimate"} {
   source $::env(CHECKS_RC)
   estimate_parasitics -placement
 } elseif {[file exists $parasitics]} {
+  set scale [expr {[info exists ::env(CHECKS_CAPACITANCE_SCALE)] ? $::env(CHECKS_CAPACITANCE_SCALE) : ""}]
+  set unit ""
+  set stream [open $parasitics]
+  while {[gets $stream line] >= 0 && ![regexp {^\*(NAME_MAP|PORTS|D_NET)} $line]} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(PF|FF)\s*$} $line -> value kind]} {
+      set unit [expr {$kind eq "PF" ? $value : $value / 1000.0}]
+    }
+  }
+  close $stream
+  if {![string is double -strict $scale]} {
+    puts "FAIL clock-skew $mode $corner: no capacitance scale given for $parasitics"
+    exit 1
+  }
+  if {![string is double -strict $unit]} {
+    puts "FAIL clock-skew $mode $corner: no capacitance unit in $parasitics"
+    exit 1
+  }
+  if {abs($unit - $scale) > 1e-6} {
+    puts "FAIL clock-skew $mode $corner: $parasitics gives capacitance in units of $unit pF, the $corner corner reads the extraction at $scale pF"
+    exit 1
+  }
   read_spef $parasitics
 } else {
   puts "FAIL clock-skew $mode $corner: no parasitics ($parasitics)"

@@ -6,9 +6,31 @@ foreach liberty $::env(CHECKS_LIBERTY) {
   read_liberty $liberty
 }
 read_def $::env(CHECKS_DEF)
+
+# PARASITICS
+# Each corner reads its own scaled copy of the extraction, as in the clock check.
+set mode $::env(CHECKS_MODE)
+set corner $::env(CHECKS_CORNER)
 set parasitics $::env(CHECKS_PARASITICS)
 if {![file exists $parasitics]} {
-  puts "FAIL timing-report $::env(CHECKS_MODE) $::env(CHECKS_CORNER): no parasitics ($parasitics)"
+  puts "FAIL timing-report $mode $corner: no parasitics ($parasitics)"
+  exit 1
+}
+set scale [expr {[info exists ::env(CHECKS_CAPACITANCE_SCALE)] ? $::env(CHECKS_CAPACITANCE_SCALE) : ""}]
+set unit ""
+set stream [open $parasitics]
+while {[gets $stream line] >= 0 && ![regexp {^\*(NAME_MAP|PORTS|D_NET)} $line]} {
+  if {[regexp {^\*C_UNIT\s+(\S+)\s+(PF|FF)\s*$} $line -> value kind]} {
+    set unit [expr {$kind eq "PF" ? $value : $value / 1000.0}]
+  }
+}
+close $stream
+if {![string is double -strict $scale] || ![string is double -strict $unit]} {
+  puts "FAIL timing-report $mode $corner: no capacitance scale given, or no unit line in $parasitics"
+  exit 1
+}
+if {abs($unit - $scale) > 1e-6} {
+  puts "FAIL timing-report $mode $corner: $parasitics gives capacitance in units of $unit pF, the $corner corner reads the extraction at $scale pF"
   exit 1
 }
 read_spef $parasitics
@@ -33,8 +55,8 @@ foreach clock_object [all_clocks] {
     set path [lindex $paths 0]
     lappend figures [format %.3f [get_property $path slack]] [get_full_name [get_property $path endpoint]]
   }
-  puts $rows [format "%-10s %-6s %-5s %8s %8s  %s | %s" $clock $::env(CHECKS_MODE) $::env(CHECKS_CORNER) \
+  puts $rows [format "%-10s %-6s %-5s %8s %8s  %s | %s" $clock $mode $corner \
     [lindex $figures 0] [lindex $figures 2] [lindex $figures 1] [lindex $figures 3]]
 }
 close $rows
-puts "DONE timing-report $::env(CHECKS_MODE) $::env(CHECKS_CORNER)"
+puts "DONE timing-report $mode $corner"

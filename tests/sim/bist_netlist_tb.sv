@@ -88,7 +88,15 @@ module bist_netlist_tb;
   // MAIN
   initial begin
     logic [31:0] value;
+    logic [31:0] chip_id;
     bit          expect_pass_with_fault;
+
+    // The specification gives each revision its own ID, so the run names it.
+    if (!$value$plusargs("chip_id=%h", chip_id)) begin
+      $display("FAIL bist: no +chip_id given");
+      $error("no chip ID");
+      $finish;
+    end
 
     error_count = 0;
     spi_sck = 1'b0;
@@ -104,7 +112,7 @@ module bist_netlist_tb;
     #100.0;
     rst_n = 1'b1;
     repeat (8) @(posedge core_clk);
-    check_reg(REG_ID, CHIP_ID, "ID");
+    check_reg(REG_ID, chip_id, "ID");
 
     march("clean macros", RESULT_DONE, -1, 9'd0);
 

@@ -10,7 +10,6 @@ module reset_xcheck_tb;
   localparam real SPI_HALF_NS = 20.0;
   localparam real RESET_NS = 5.0;              // minimum rst_n pulse at the pad
   localparam int  SETTLE_CYCLES = 16;
-  localparam logic [31:0] CHIP_ID = 32'h4741_4C01;
 
   // PORTS
   logic        core_clk;
@@ -91,8 +90,16 @@ module reset_xcheck_tb;
     logic [63:0] frame;
     logic [7:0]  status;
     logic [31:0] id;
+    logic [31:0] chip_id;
     logic        in_bit;
     int          probe_unknown;
+
+    // The specification gives each revision its own ID, so the run names it.
+    if (!$value$plusargs("chip_id=%h", chip_id)) begin
+      $display("FAIL reset: no +chip_id given");
+      $error("no chip ID");
+      $finish;
+    end
 
     unknown = 0;
     spi_sck = 1'b0;
@@ -144,7 +151,7 @@ module reset_xcheck_tb;
     #(SPI_HALF_NS);
     check_outputs("after the first frame");
     $display("status byte %b, ID %h", status, id);
-    if (status[7:5] !== 3'b101 || id !== CHIP_ID) begin
+    if (status[7:5] !== 3'b101 || id !== chip_id) begin
       $display("FAIL reset: first frame reads status %b and ID %h", status, id);
       unknown++;
     end

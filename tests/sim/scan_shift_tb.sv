@@ -6,6 +6,7 @@ module scan_shift_tb;
   `include "chains.svh"
 
   localparam int    CHAINS = 4;
+  localparam int    MACROS = 9;                // eight count banks and the pattern histogram
   localparam real   SCAN_PERIOD_NS = 40.0;     // 25 MHz
   localparam int    WALK_OFFSET = 7;
 
@@ -48,6 +49,18 @@ module scan_shift_tb;
   int mismatches [CHAINS];
   int walk_seen_at [CHAINS];
   int failures;
+  int scan_clocks;
+  int macro_edges;
+
+  // MACRO CLOCKS
+  // Test mode stops both port clocks of every SRAM, so a macro clock pin must
+  // see no rising edge, and no unknown value, while the chains shift.
+  `include "macro_clocks.svh"
+
+  initial scan_clocks = 0;
+  always @(posedge core_clk)
+    if (scan_en === 1'b1)
+      scan_clocks++;
 
   // PATTERN
   // Half the bits alternate, with the phase set by the chain, and then a single
@@ -140,8 +153,24 @@ module scan_shift_tb;
         failures++;
       end
     end
+    if (MACRO_INSTANCES != MACROS) begin
+      $display("FAIL scan shift: %0d SRAM macros in the netlist, expected %0d", MACRO_INSTANCES, MACROS);
+      failures++;
+    end
+    macro_edges = 0;
+    for (int pin = 0; pin < MACRO_CLOCK_PINS; pin++) begin
+      macro_edges += macro_clock_edges[pin];
+      if (macro_clock_edges[pin] != 0 || macro_clock_level[pin] !== 1'b0) begin
+        $display("FAIL scan shift: %0d rising clock edges at %s while scan_en was high, %b at the end",
+                 macro_clock_edges[pin], macro_clock_pin[pin], macro_clock_level[pin]);
+        failures++;
+      end
+    end
+    $display("macro clocks: %0d rising edges at %0d clock pins of %0d macros in %0d scan clocks with scan_en high",
+             macro_edges, MACRO_CLOCK_PINS, MACRO_INSTANCES, scan_clocks);
     if (failures == 0) begin
-      $display("PASS scan shift: %0d chains, every pattern bit out after exactly its chain's length", CHAINS);
+      $display("PASS scan shift: %0d chains, every pattern bit out after exactly its chain's length, no macro clock edge",
+               CHAINS);
     end else begin
       $error("scan shift failed");
     end

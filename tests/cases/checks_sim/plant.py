@@ -31,7 +31,8 @@ def chain_members(order, chain):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["link_cut", "scan_enable_low", "unbalanced", "chain_missing", "reset_missing"])
+    parser.add_argument("fault", choices=["link_cut", "scan_enable_low", "unbalanced", "chain_missing", "reset_missing",
+                                           "macro_clock_in_shift"])
     parser.add_argument("netlist")
     parser.add_argument("order")
     parser.add_argument("output")
@@ -58,6 +59,9 @@ def main():
         if len(flops) != 1:
             sys.exit("plant: no state flop in the BIST sequencer")
         text = set_pin(text, flops[0], "RESET_B", "1'b1")
+    elif arguments.fault == "macro_clock_in_shift":
+        # Bank 2's port B clock gate is held open by its test enable.
+        text = set_pin(text, "\\u_core.g_bank[2].u_count_bank.u_gate_port_b.u_cell", "SCE", "1'b1")
     open(arguments.output, "w").write(text)
 
 
