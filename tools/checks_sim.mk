@@ -6,10 +6,18 @@
 # leave that to the order of evaluation. The reset check runs on the kit's
 # models, which keep unknown values the most faithfully. Every kit file is read
 # from PDK_ROOT.
-CHECKS_SIM_WORK := build/checks_sim
+# Release 1.3's runs keep build/checks_sim; another layout's runs go under its
+# own CHECKS_DIR. The netlist and the design file follow scripts/checks.mk.
+CHECKS_SIM_WORK ?= $(if $(filter build/checks,$(CHECKS_DIR)),build/checks_sim,$(CHECKS_DIR)/sim)
 CHECKS_SIM_THREADS := 4
-CHECKS_NETLIST ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/5_route.v) $(FLOW_RESULTS)/3_place.v)
+CHECKS_NETLIST ?= $(firstword $(wildcard $(CHECKS_RESULTS)/6_final.v $(CHECKS_RESULTS)/5_route.v) $(CHECKS_RESULTS)/3_place.v)
+CHECKS_DESIGN ?= design.json
 RESET_XCHECK_NETLIST ?= 0
+
+# The ID that the specification gives each revision, by sign-off level
+CHECKS_CHIP_ID_galah := 47414C01
+CHECKS_CHIP_ID_galah_eco1 := 47414C02
+CHECKS_CHIP_ID ?= $(CHECKS_CHIP_ID_$(notdir $(basename $(CHECKS_CONFIG))))
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_TYPICAL_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -20,12 +28,14 @@ KIT_MACRO_MODELS := $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 LIBERTY_CELLS := $(CHECKS_SIM_WORK)/liberty_cells.v
 LIBERTY_CELL_MODELS := $(LIBERTY_CELLS) tests/sim/clock_gate_cell.v tests/sim/bondpad.v
-RTL_SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# The design file lists its sources from the project's root, as sign-off reads it.
+RTL_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECKS_DESIGN)'))['files']))" 2>/dev/null)
+RTL_PACKAGE = $(filter %/galah_pkg.sv,$(RTL_SOURCES))
 
 POPPY_RUN := poppy sim -nospecify --threads $(CHECKS_SIM_THREADS) --build-threads $(CHECKS_SIM_THREADS)
 
 # Verdict lines only; the simulator's own warnings stay in the log.
-checks_sim_verdict = grep -h '^\(PASS\|FAIL\)\|^chain\|BIST_\|status byte' $(1)
+checks_sim_verdict = grep -h '^\(PASS\|FAIL\)\|^chain\|^macro clocks\|BIST_\|status byte' $(1)
 
 .PHONY: scan-shift reset-xcheck bist-netlist checks-sim checks-sim-cases
 
@@ -41,6 +51,7 @@ define scan_shift_run
 	@mkdir -p $(2)
 	@python3 scripts/scan_chains.py $(1) --order $(2)/order.txt --include $(2)/chains.svh > $(2)/chains.log; \
 	  status=$$?; cat $(2)/chains.log; [ $$status -eq 0 ]
+	@python3 tests/sim/macro_clocks.py $(1) $(2)/macro_clocks.svh
 	@printf '%s\n' tests/sim/scan_shift_tb.sv $(1) $(LIBERTY_CELL_MODELS) $(KIT_MACRO_MODELS) > $(2)/files.f
 	@timeout 300 $(POPPY_RUN) -f $(2)/files.f -I $(2) --top scan_shift_tb --cache $(2)/cache > $(2)/sim.log 2>&1; \
 	  status=$$?; $(call checks_sim_verdict,$(2)/sim.log); \
@@ -57,12 +68,16 @@ define reset_xcheck_run
 	@mkdir -p $(2)
 	@python3 tests/sim/probes.py tests/sim/reset_probes.txt $(2)/probes.svh $(if $(3),--netlist $(3))
 	@printf '%s\n' tests/sim/reset_xcheck_tb.sv $(1) $(KIT_CELL_MODELS) tests/sim/bondpad.v $(KIT_MACRO_MODELS) > $(2)/files.f
-	@timeout 300 $(POPPY_RUN) -f $(2)/files.f -I $(2) --top reset_xcheck_tb --cache $(2)/cache $(4) > $(2)/sim.log 2>&1; \
+	@timeout 300 $(POPPY_RUN) -f $(2)/files.f -I $(2) --top reset_xcheck_tb --cache $(2)/cache $(4) \
+	  +chip_id=$(CHECKS_CHIP_ID) > $(2)/sim.log 2>&1; \
 	  status=$$?; $(call checks_sim_verdict,$(2)/sim.log); \
 	  grep -q '^PASS reset' $(2)/sim.log && [ $$status -eq 0 ]
 endef
 
+design_sources_check = @[ -n "$(RTL_SOURCES)" ] || { echo "FAIL $(1): no sources read from $(CHECKS_DESIGN)"; exit 1; }
+
 reset-xcheck:
+	$(call design_sources_check,reset)
 	$(call reset_xcheck_run,$(RTL_SOURCES),$(CHECKS_SIM_WORK)/reset_rtl,)
 ifeq ($(RESET_XCHECK_NETLIST),1)
 	$(call reset_xcheck_run,$(CHECKS_NETLIST),$(CHECKS_SIM_WORK)/reset_netlist,$(CHECKS_NETLIST))
@@ -72,13 +87,15 @@ endif
 # $(1) netlist, $(2) work folder, $(3) plusargs
 define bist_netlist_run
 	@mkdir -p $(2)
-	@printf '%s\n' rtl/galah_pkg.sv tests/sim/bist_netlist_tb.sv $(1) $(LIBERTY_CELL_MODELS) $(KIT_MACRO_MODELS) > $(2)/files.f
-	@timeout 300 $(POPPY_RUN) -f $(2)/files.f -I tests/sim --top bist_netlist_tb --cache $(2)/cache $(3) > $(2)/sim.log 2>&1; \
+	@printf '%s\n' $(RTL_PACKAGE) tests/sim/bist_netlist_tb.sv $(1) $(LIBERTY_CELL_MODELS) $(KIT_MACRO_MODELS) > $(2)/files.f
+	@timeout 300 $(POPPY_RUN) -f $(2)/files.f -I tests/sim --top bist_netlist_tb --cache $(2)/cache $(3) \
+	  +chip_id=$(CHECKS_CHIP_ID) > $(2)/sim.log 2>&1; \
 	  status=$$?; $(call checks_sim_verdict,$(2)/sim.log); \
 	  grep -q '^PASS bist' $(2)/sim.log && [ $$status -eq 0 ]
 endef
 
 bist-netlist: $(LIBERTY_CELLS)
+	$(call design_sources_check,bist)
 	$(call bist_netlist_run,$(CHECKS_NETLIST),$(CHECKS_SIM_WORK)/bist,)
 
 checks-sim:
@@ -104,9 +121,17 @@ case-reset-%: $(CASE_WORK)/%.v
 	$(call reset_xcheck_run,$(CASE_WORK)/$*.v,$(CASE_WORK)/reset_$*,$(CASE_WORK)/$*.v)
 
 case-reset-rtl_unknown_state:
+	$(call design_sources_check,reset)
 	$(call reset_xcheck_run,$(RTL_SOURCES),$(CASE_WORK)/reset_rtl_unknown_state,,-D PLANT_UNKNOWN_STATE)
 
+# The other revision's ID must fail the first frame after reset.
+case-reset-other_revision_id: CHECKS_CHIP_ID := $(if $(filter $(CHECKS_CHIP_ID_galah),$(CHECKS_CHIP_ID)),$(CHECKS_CHIP_ID_galah_eco1),$(CHECKS_CHIP_ID_galah))
+case-reset-other_revision_id:
+	$(call design_sources_check,reset)
+	$(call reset_xcheck_run,$(RTL_SOURCES),$(CASE_WORK)/reset_other_revision_id,,)
+
 case-bist-expect_pass_with_fault: $(LIBERTY_CELLS)
+	$(call design_sources_check,bist)
 	$(call bist_netlist_run,$(CHECKS_NETLIST),$(CASE_WORK)/bist_expect_pass,+expect_pass_with_fault)
 
 checks-sim-cases:
