@@ -7,6 +7,10 @@ configures the chip and reads it out, and two level outputs, ``lock`` and
 ``irq``. The core clock and reset enter on their own pads, and a test port
 carries scan.
 
+Two revisions are in use. Revision 2 (release 1.4) adds one interrupt flag,
+G2_DROPPED, to revision 1 (release 1.3) and reads a different ID. Everything
+else in this document holds for both revisions.
+
 Ports and pads
 --------------
 
@@ -285,7 +289,7 @@ read 0 and ignore writes. Bits not listed read 0. RO registers ignore writes.
    * - 0x0000
      - ID
      - RO
-     - 0x4741_4C01
+     - 0x4741_4C01 on revision 1, 0x4741_4C02 on revision 2
    * - 0x0001
      - CONTROL
      - WO
@@ -301,7 +305,8 @@ read 0 and ignore writes. Bits not listed read 0. RO registers ignore writes.
    * - 0x0004
      - IRQ_ENABLE
      - RW
-     - same bits as IRQ_FLAGS, reset 0
+     - same bits as IRQ_FLAGS, reset 0 (bits 8 to 0 on revision 1, 9 to 0 on
+       revision 2)
    * - 0x0005
      - PRESCALE
      - RW
@@ -497,11 +502,28 @@ Every register except REQ_IN_RESET returns to its reset value on a core reset
      - SATURATED
      - a counter register stands at 2^32 - 1, or an update leaves a pattern or
        g2 bin there
+   * - 9
+     - G2_DROPPED
+     - a g2 bank drops updates (revision 2 only)
 
 Writing 1 to a flag clears it. An event in the same cycle as the write sets the
-flag again, so no event is lost. ``irq`` is the OR of IRQ_FLAGS and IRQ_ENABLE,
-registered. REQ_IN_RESET is held outside the core reset. It survives the reset
-that caused it and can be read and cleared once the core is ready.
+flag again, so no event is lost. A flag reads as set from the cycle after its
+event. ``irq`` is the OR of the flags whose IRQ_ENABLE bit is set, registered,
+so it follows the flags one cycle later. REQ_IN_RESET is held outside the core
+reset. It survives the reset that caused it and can be read and cleared once
+the core is ready.
+
+G2_DROPPED is set in every cycle in which a g2 scanner adds a cut-off job to
+its DROPPEDn counter, so the host learns of the first drop while the
+acquisition runs instead of from DROPPED0 to DROPPED7 after it. The flag is set
+also when that counter already stands at 2^32 - 1 and no longer changes. Jobs
+cut during a STOP's drain set it like any other, because the words flushed in
+the drain still load jobs. Every drop comes before the drain completes, so a
+read of the flag after DRAINED has seen the whole run. START clears the
+DROPPEDn counters and leaves the flag. A core reset clears the flag and its
+enable bit together with the scanners' jobs, so no drop from before the reset
+can set it afterwards. A soft tag reset leaves it. On revision 1 bit 9 reads 0
+in both registers, and writing it has no effect.
 
 PRESCALE values under 2 act as 2 and values over 6 act as 6. Any change of
 the effective value restarts the loop, which unlocks. LOCK_THRESHOLD and
@@ -616,6 +638,10 @@ Requests that meet
        tags until the tag reset ends
    * - write of 1 to an IRQ flag in the cycle its event recurs
      - the flag stays set
+   * - g2 drop in the cycle of a write of 1 to G2_DROPPED (revision 2)
+     - the flag stays set, as for any flag
+   * - drops in several g2 banks in one cycle (revision 2)
+     - each DROPPEDn takes its own bank's count, and G2_DROPPED is set once
    * - counter read during an acquisition
      - allowed. The value is that of the cycle in which the core takes the
        read, and two counters are not read in the same cycle

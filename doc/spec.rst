@@ -18,6 +18,10 @@ more in abstracts and budgets than it saves.
 What is seen at the ports and registers is specified in *Galah-COR ports and
 registers*.
 
+Revision 2 (release 1.4) is a functional ECO on the signed-off layout of
+revision 1 (release 1.3). It adds the interrupt flag G2_DROPPED and a new ID,
+and changes nothing else. Where the two differ, the sections below say so.
+
 Data flow and units
 -------------------
 
@@ -332,6 +336,29 @@ cycles have passed without a placed tag, counted through the whole acquisition,
 the open word and the pending empty run are flushed, each scanner finishes its
 job, the links and banks empty, and only then is DRAINED set. Readout and clear
 are refused until it is set.
+
+The ID register is a constant of the RTL package, and each revision has its
+own value. The two revisions have the same register map. IRQ_FLAGS and
+IRQ_ENABLE are 9 bits wide on revision 1 and 10 bits wide on revision 2, where
+bit 9 is G2_DROPPED.
+
+Interrupts
+~~~~~~~~~~
+
+Each flag in IRQ_FLAGS is set in every cycle in which its event signal is
+high, and holds until the host writes 1 to it. An event in the cycle of that
+write sets it again. ``irq`` is registered from the flags and IRQ_ENABLE, one
+cycle behind the flags. The flags and ``irq`` sit in the register file's status
+group and the enables in its configuration group, each group behind its own
+gate, and a core reset clears them. REQ_IN_RESET is the exception. Only the
+handshake reset (``rst_n``) clears it, so it outlasts the core reset that set
+it.
+
+Revision 2 adds G2_DROPPED. Scanner n raises a drop event in the cycle in
+which it adds a cut-off job to its dropped counter, the first cycle of the new
+job. The event comes from the job state and not from the counter, so it fires
+also when the counter has saturated. ``regs`` ORs the eight events into bit 9.
+Revision 1 has no such event, and its flag and enable registers end at bit 8.
 
 Memory BIST
 ~~~~~~~~~~~
