@@ -3,6 +3,14 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/galah.toml
 
+# ECO SOURCES
+# Release 1.4 is an ECO on the routed database of release 1.3. Its RTL, model
+# and bench changes are one patch, applied to a copy of the frozen sources.
+ECO_PATCH := eco/galah_eco1.patch
+ECO_SOURCE := build/eco1/src
+ECO_DESIGN := $(ECO_SOURCE)/design.json
+ECO_CONFIG := signoff/galah_eco1.toml
+
 include tools/flow.mk
 include tools/equivalence.mk
 include tests/floorplan.mk
@@ -10,7 +18,7 @@ include scripts/checks.mk
 include tools/checks_sim.mk
 include tools/handoff.mk
 
-.PHONY: packages ci bench model-test check-placed check-placed-cases placed-timing early signoff help
+.PHONY: packages ci bench eco-source eco-bench release-1-3-sums model-test check-placed check-placed-cases placed-timing early signoff help
 
 help:
 	@echo "make ci          continuous-integration checks (the README's test command)"
@@ -24,12 +32,24 @@ help:
 	@echo "make check-routed-layers  signal and clock wiring of the final layout held to Metal1 to Metal5"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF and SDC of the final layout, in build/handoff"
 
+# ECO SOURCES
+$(ECO_DESIGN): $(ECO_PATCH) design.json scripts/eco_source.sh $(shell find rtl tb model tests -type f)
+	scripts/eco_source.sh $(ECO_PATCH) $(ECO_SOURCE)
+
+eco-source: $(ECO_DESIGN)
+
 # FUNCTION
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-bench
 
 model-test:
 	python3 -m model.tests
+
+# The ECO's patched sources: design and bench checks, and the patched model's
+# tests.
+eco-bench: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only design,bench -j 8 --out build/signoff-eco-bench
+	cd $(ECO_SOURCE) && python3 -m model.tests
 
 # PLACED DESIGN
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
@@ -79,20 +99,36 @@ early: $(FLOW_RESULTS)/3_5_place_dp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out build/signoff-early
 
 # SIGN-OFF
-# Rebuilds the layout to GDS from the sources, runs the sign-off command on it,
-# then the project's own checks. Every step runs, and the target fails if any
-# of them failed; the open items stand in tb/pending.
-# The sign-off command and our own checks read the same final layout and run
-# side by side; the command's report is printed when both are done.
+# Rebuilds both levels to GDS from the sources: release 1.3 (galah) with the
+# frozen flow, then release 1.4 (galah_eco1) as the ECO on its database. The
+# frozen database must come out with release 1.3's recorded sums. Each level
+# is then judged by the sign-off command and our own checks, which read the
+# same final layout and run side by side; one level at a time, since a whole
+# sign-off run takes half the machine's memory. Every step runs, and the
+# target fails if any of them failed; the open items stand in signoff/pending.
 SIGNOFF_THREADS := 8
 SIGNOFF_ARGS ?=
+RELEASE_1_3_SUMS := runs/release_1_3/final.sha256
 
-signoff: packages gds
-	@status=0; mkdir -p build; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 & command=$$!; \
-	$(MAKE) --no-print-directory -k checks checks-sim || status=1; \
+release-1-3-sums: $(FLOW_RESULTS)/6_final.odb
+	@cd $(FLOW_RESULTS) && sha256sum --check --strict $(abspath $(RELEASE_1_3_SUMS)) \
+	  && echo "PASS release-1-3-sums: the final DEF and netlist are release 1.3's" \
+	  || { echo "FAIL release-1-3-sums: the frozen flow did not rebuild release 1.3's database"; exit 1; }
+
+# $(1) configuration, $(2) results folder, $(3) checks folder, $(4) design file
+define signoff_level
+	signoff run $(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > build/signoff_$(notdir $(basename $(1))).log 2>&1 & command=$$!; \
+	$(MAKE) --no-print-directory -k checks checks-sim CHECKS_CONFIG=$(1) CHECKS_RESULTS=$(2) \
+	  CHECKS_DIR=$(3) CHECKS_DESIGN=$(4) || status=1; \
 	wait $$command || status=1; \
-	cat build/signoff.log; \
+	cat build/signoff_$(notdir $(basename $(1))).log
+endef
+
+signoff: packages gds eco-gds
+	@status=0; mkdir -p build; \
+	$(MAKE) --no-print-directory release-1-3-sums || status=1; \
+	$(call signoff_level,$(SIGNOFF_CONFIG),$(FLOW_RESULTS),build/checks,design.json); \
+	$(call signoff_level,$(ECO_CONFIG),$(ECO_RESULTS),build/checks/galah_eco1,$(ECO_DESIGN)); \
 	exit $$status
 
 # PACKAGES
@@ -104,4 +140,4 @@ packages:
 handoff: packages
 
 # CONTINUOUS INTEGRATION
-ci: bench model-test place check-placed check-placed-cases equivalence early check-floorplan check-floorplan-cases
+ci: bench model-test eco-bench place check-placed check-placed-cases equivalence early check-floorplan check-floorplan-cases

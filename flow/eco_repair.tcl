@@ -1,0 +1,272 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco1_patched.odb 6_0_start.sdc
+set project_dir [file dirname [file dirname [file normalize [info script]]]]
+source [file join $project_dir flow modes.tcl]
+set block [ord::get_db_block]
+
+# MODES
+set ::clock_tree_built 1
+read_sdc -mode func $::env(CONSTRAINTS_SDC)
+read_test_modes
+
+# PARASITICS
+# The layout is extracted from its DEF by the open extractor, as sign-off
+# does. The router's own extraction read scan_out 2.3 ns later at the slow
+# corner and shift-mode hold up to 0.14 ns worse than sign-off on the same
+# layout, so repairs on it chase misses that sign-off does not see. One
+# extraction serves every corner: as in sign-off, its capacitance is taken
+# 12% higher at the slow corner and 12% lower at the fast one, by the unit
+# line of each corner's copy.
+set capacitance_scale {slow 1.12 fast 0.88}
+
+proc read_extracted {name} {
+  upvar #0 capacitance_scale capacitance_scale project_dir project_dir
+  set def $::env(RESULTS_DIR)/$name.def
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_def $def
+  set ::env(CHECKS_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  set ::env(CHECKS_DEF) $def
+  set ::env(CHECKS_SPEF) $spef
+  set ::env(CHECKS_RCX_RULES) $::env(RCX_RULES)
+  exec openroad -no_init -threads 1 -exit [file join $project_dir scripts extract_parasitics.tcl] \
+    > $::env(LOG_DIR)/$name.extract.log 2>@1
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  dict for {corner scale} $capacitance_scale {
+    regsub -line {^\*C_UNIT .*$} $text "*C_UNIT $scale PF" scaled
+    set file [open $::env(RESULTS_DIR)/${name}_$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+  }
+  foreach scene [get_scenes] {
+    set name_of_scene [get_name $scene]
+    set corner [lindex [split $name_of_scene _] end]
+    read_spef -corner $name_of_scene $::env(RESULTS_DIR)/${name}_$corner.spef
+  }
+}
+
+# Limits of every net, pads aside: their board-side pins carry the board's
+# load and driver, which no cell can change.
+proc report_limits {file} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  set counts {slew 0 capacitance 0 fanout 0}
+  set kind ""
+  set reader [open $file]
+  while {[gets $reader line] >= 0} {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
+      continue
+    }
+    if {$kind ne "" && [string match *VIOLATED* $line] && ![string match u_pad_*/pad* $line]} {
+      dict incr counts $kind
+    }
+  }
+  close $reader
+  puts "Limits missed on nets of cells: $counts"
+  return [tcl::mathop::+ {*}[dict values $counts]]
+}
+
+read_extracted 6_eco1_0
+puts "Routed layout after the functional change"
+report_mode_slack
+report_limits $::env(REPORTS_DIR)/6_eco1_limits_0.rpt
+source [file join $project_dir flow clock_check.tcl]
+
+# CLOCK NETS
+# The clock nets were routed ahead of the signal nets, each its shortest way,
+# so the tree keeps its balance through routing. The flow stops here where
+# the spread after detailed routing is over the bound. The repair changes
+# data paths only: every cell and net of the clock tree is held while it runs.
+clock_spread_check "the functional change"
+
+proc hold_clock_tree {hold} {
+  if {!$hold} {
+    foreach object $::clock_held {
+      $object setDoNotTouch 0
+    }
+    set ::clock_held {}
+    return 0
+  }
+  set ::clock_held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend ::clock_held $inst
+      }
+    }
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend ::clock_held $net
+    }
+  }
+  return [llength $::clock_held]
+}
+
+# HOLD MARGIN
+# The tree stage pads hold to 0.1 ns on placement estimates, since routing
+# moves it. Here the parasitics are the sign-off extraction's, so a smaller
+# margin serves. With 0.1 ns the repair put in 1,729 buffers in one round to
+# lift 11 ends from 0.078 to 0.1 ns.
+set ::env(HOLD_SLACK_MARGIN) 0.05
+
+# READ MULTIPLEXER
+# The register file's read multiplexer gathers every register into
+# access_result across the north strip, and its long nets are driven by
+# small AOI gates within their slew limit but with slews of 1 to 2 ns at the
+# slow corner. A data net of its cone whose slew stays at 0.9 ns or more after
+# the repair gets a buffer by its driver.
+set mux_slew_bound 0.9
+
+proc pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc buffer_read_multiplexer {} {
+  global mux_slew_bound
+  set ends [get_pins -hierarchical {u_core.u_regs.access_result*/D}]
+  set buffered 0
+  foreach cell [get_fanin -to $ends -flat -only_cells] {
+    if {![string match sg13g2_* [get_property $cell ref_name]] || [string match sg13g2_*df* [get_property $cell ref_name]]} continue
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set net [get_nets -of_objects $pin]
+      if {$net eq ""} continue
+      set worst 0
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set worst [expr {max($worst, [pin_slew $load])}]
+      }
+      if {$worst < $mux_slew_bound} continue
+      set db_inst [[ord::get_db_block] findInst [get_full_name $cell]]
+      set box [$db_inst getBBox]
+      set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -location $location \
+        -buffer_name eco1_mux_buffer -net_name eco1_mux_net
+      puts [format "Read multiplexer: %s had a slew of %.2f ns at the slow corner, buffered" [get_full_name $net] $worst]
+      incr buffered
+    }
+  }
+  puts "Read multiplexer: $buffered nets buffered"
+  return $buffered
+}
+
+# SETUP
+proc worst_setup {} {
+  set worst ""
+  foreach scene [get_scenes] {
+    set path [lindex [find_timing_paths -path_delay max -scenes [get_name $scene] -group_path_count 1 -sort_by_slack] 0]
+    if {$path ne "" && ($worst eq "" || [get_property $path slack] < $worst)} {
+      set worst [get_property $path slack]
+    }
+  }
+  return $worst
+}
+
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
+
+  # Fillers give way to the new cells. Each cell's master and place and
+  # each net's pins are noted first, to find what the repair changed.
+  remove_fillers
+  global_route -start_incremental
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  }
+
+  # Repair
+  puts "ECO round $round: [hold_clock_tree 1] clock tree cells and nets held"
+  repair_design_helper
+  repair_timing_helper -setup
+  buffer_read_multiplexer
+  repair_timing_helper -hold
+  hold_clock_tree 0
+
+  # Only new, resized and moved cells are legalized: the others are locked
+  # meanwhile, and set free again after.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # A net keeps its wire only if its pins, and the cells and places behind
+  # them, are as before.
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name]
+      || [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]}]
+    foreach iterm [$net getITerms] {
+      if {$changed} {
+        break
+      }
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {![dict exists $cells_before $inst_name]
+          || [dict get $cells_before $inst_name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        set changed 1
+      }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+  puts "ECO round $round: wires of $touched more nets taken up"
+
+  # Routing
+  global_route -end_incremental
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco1_drc_$round.rpt -verbose 1]
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route {*}$route_args
+  check_antennas -report_file $::env(REPORTS_DIR)/6_eco1_antennas_$round.log
+  if {![design_is_routed]} {
+    error "ECO round $round: nets left unrouted"
+  }
+
+  # Fill
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  # Timing of the result
+  read_extracted 6_eco1_$round
+  puts "Routed layout after ECO round $round"
+  set worst_hold [report_mode_slack]
+  set setup [worst_setup]
+  set misses [report_limits $::env(REPORTS_DIR)/6_eco1_limits_$round.rpt]
+  clock_spread_worst "ECO round $round"
+  if {$misses == 0 && $worst_hold >= 0 && $setup >= 0} {
+    break
+  }
+}
+if {$misses > 0 || $worst_hold < 0 || $setup < 0} {
+  utl::warn FLW 661 "ECO: $misses limits missed, setup at $setup ns and hold at $worst_hold ns after $rounds rounds"
+}
+
+# The flow stops where the spread after the ECO is over the bound.
+clock_spread_check "the ECO"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
