@@ -18,7 +18,7 @@ include scripts/checks.mk
 include tools/checks_sim.mk
 include tools/handoff.mk
 
-.PHONY: packages ci bench eco-source eco-bench release-1-3-sums model-test check-placed check-placed-cases placed-timing early signoff help
+.PHONY: packages ci bench eco-source eco-bench release-1-3-sums drc-extra model-test check-placed check-placed-cases placed-timing early signoff help
 
 help:
 	@echo "make ci          continuous-integration checks (the README's test command)"
@@ -130,6 +130,19 @@ signoff: packages gds eco-gds
 	$(call signoff_level,$(SIGNOFF_CONFIG),$(FLOW_RESULTS),build/checks,design.json); \
 	$(call signoff_level,$(ECO_CONFIG),$(ECO_RESULTS),build/checks/galah_eco1,$(ECO_DESIGN)); \
 	exit $$status
+
+# KIT'S EXTRA DRC RULES
+# The configuration leaves the kit's extra rules out, as a release over
+# 10,000 cells does (they ran past 50 minutes on this die). This runs them
+# alone on release 1.4's GDS, from a copy of its configuration that turns
+# them on.
+DRC_EXTRA_DIR := build/drc_extra
+
+drc-extra: eco-gds
+	@mkdir -p $(DRC_EXTRA_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(ECO_CONFIG) > $(DRC_EXTRA_DIR)/galah_eco1.toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/galah_eco1.toml
+	signoff run $(DRC_EXTRA_DIR)/galah_eco1.toml --only drc -j $(SIGNOFF_THREADS) --out $(DRC_EXTRA_DIR)/out
 
 # PACKAGES
 # The Python modules and system programs that the checks and the hand-off

@@ -188,6 +188,14 @@ top = "receiver_tb"
 files = ["tests/receiver_tb.sv"]
 plusargs = ["+test=status"]
 
+# Design review case R1: BIST starts in the cycle in which the receiver's
+# output register loads a sync, and the loop must take that sync once. Each
+# run sweeps the SPI write across one core cycle from its own start.
+[[extra_bench]]
+top = "bist_sync_tb"
+files = ["tests/bist_sync_tb.sv"]
+plusargs = ["+first_ns=-24", "+first_ns=-20"]
+
 # DECKS
 # The kit's extra rules ran past 50 minutes on this 3 mm die, and a release
 # over 10,000 cells leaves them out; the main rules and density still run.
