@@ -1,14 +1,17 @@
 # SETTINGS
-# The views are written from the final layout of FLOW_BUILD as it stands. They
-# never rebuild it: make gds does.
+# The views are written from the final layout of the latest release, the
+# ECO's (HANDOFF_RESULTS=$(FLOW_RESULTS) takes release 1.3's), as it stands.
+# They never rebuild it: make gds eco-gds does.
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_THREADS := 2
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift bist
-HANDOFF_ODB := $(FLOW_RESULTS)/6_final.odb
-HANDOFF_NETLIST := $(FLOW_RESULTS)/6_final.v
-HANDOFF_SOURCES := $(FLOW_GDS) $(HANDOFF_ODB) $(HANDOFF_NETLIST)
+HANDOFF_RESULTS ?= $(ECO_RESULTS)
+HANDOFF_ODB := $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_NETLIST := $(HANDOFF_RESULTS)/6_final.v
+HANDOFF_GDS := $(HANDOFF_RESULTS)/6_final.gds
+HANDOFF_SOURCES := $(HANDOFF_GDS) $(HANDOFF_ODB) $(HANDOFF_NETLIST)
 
 HANDOFF_VIEWS := galah_chip.gds galah_chip.lef galah_chip.v \
   $(foreach corner,$(HANDOFF_CORNERS),galah_chip_$(corner).lib galah_chip_$(corner).spef) \
@@ -42,16 +45,16 @@ HANDOFF_RUN = HANDOFF_ODB=$(HANDOFF_ODB) $(LAYPNR) -no_init -threads $(HANDOFF_T
 $(HANDOFF_WORK)/inputs.sum: FORCE
 	@mkdir -p $(dir $@)
 	@for file in $(HANDOFF_SOURCES); do \
-	  [ -s $$file ] || { echo "FAIL handoff: $$file is missing, make gds FLOW_BUILD=$(FLOW_BUILD) builds it"; exit 1; }; \
+	  [ -s $$file ] || { echo "FAIL handoff: $$file is missing, make gds eco-gds builds it"; exit 1; }; \
 	done
-	@[ $(FLOW_GDS) -nt $(HANDOFF_ODB) ] || { echo "FAIL handoff: $(FLOW_GDS) is older than the final database, make gds FLOW_BUILD=$(FLOW_BUILD) writes it again"; exit 1; }
+	@[ $(HANDOFF_GDS) -nt $(HANDOFF_ODB) ] || { echo "FAIL handoff: $(HANDOFF_GDS) is older than the final database, make gds eco-gds writes it again"; exit 1; }
 	@sha256sum $(HANDOFF_SOURCES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # GDS AND NETLIST
 # The GDS is the flow's final one, with seal ring and fill.
 $(HANDOFF_DIR)/galah_chip.gds: $(HANDOFF_WORK)/inputs.sum
-	cp $(FLOW_GDS) $@
+	cp $(HANDOFF_GDS) $@
 
 $(HANDOFF_DIR)/galah_chip.v: $(HANDOFF_WORK)/inputs.sum
 	cp $(HANDOFF_NETLIST) $@
