@@ -416,8 +416,17 @@ The figures marked (est.) are the reviewer's.
        the closed receiver gate holds its valid bit for the whole run and the
        loop could take the sync in every cycle.
      - medium
-     - Open. The design was not changed in this round.
-     - Not covered: no bench run starts BIST against a sync read.
+     - No fault. The front end's gates after the receiver's open only while
+       the receiver's is open (P2), so the held sync waits through the run.
+       No RTL change was needed.
+     - Extra bench ``bist_sync_tb`` at both levels (``+first_ns=-24`` and
+       ``+first_ns=-20``). It starts BIST over SPI with the write swept across
+       one core cycle, one trial in the cycle in which the output register
+       loads the sync, and checks at the pins that the loop takes that sync
+       exactly once (PHASE_ERROR, PERIOD, MISSED_SYNCS, lock). Passes on the
+       RTL of release 1.3 and of revision 2. Failed on copies with the loop
+       gate not held by the receiver's gate and with the receiver's valid bit
+       on the free-running clock.
    * - R2
      - In shift mode the test inputs of the tag and SPI clock muxes hang on
        the core tree early, so their domains end about 1 ns before the core
@@ -436,8 +445,12 @@ The figures marked (est.) are the reviewer's.
      - With scan_en opening the gate shared by port A's clock and the read
        data register, the macros could see clock edges during shift.
      - medium
-     - Open. Not changed and not checked in this round.
-     - Scan shift simulation passes; no assertion on the macro pins.
+     - No fault. Release 1.3's final netlist shows no rising edge at any of
+       the 36 clock pins of the nine SRAMs in 6,416 scan clocks.
+     - Scan shift simulation on the final netlist (``make checks-sim``),
+       which counts rising edges at every macro clock pin while ``scan_en``
+       is high and fails on any. A planted case with bank 2's port B clock
+       gate forced open fails with 6,416 edges.
    * - R4
      - A chain of delay cells balanced at the slow corner ends early at the
        fast corner, since delay cells and buffers scale differently.
@@ -543,7 +556,7 @@ three faults:
      - The front end's gates after the receiver's open only while the
        receiver's is open, so the held sync waits through the run. Stated in
        the specification.
-     - Not covered: no bench run starts BIST against a sync read (as R1).
+     - Extra bench ``bist_sync_tb`` (as R1).
    * - P3
      - The "Clock tree" section still named the resampler and occupancy gates
        as open in idle and put every unit gate by the root, and the shared
@@ -554,3 +567,176 @@ three faults:
        block and the trunk are balanced as any other early subtree, and hold
        across moved and root branches is checked at the fast corner.
      - Flow spread checks; ``make clock-skew`` at every corner.
+
+Review of revision 2 (release 1.4)
+----------------------------------
+
+Revision 2 adds G2_DROPPED, bit 9 of IRQ_FLAGS and IRQ_ENABLE, which is set
+in every cycle in which a bank drops an update, and its ID reads 0x4741_4C02
+(specification, sections "g2 engine" and "Interrupts"). One reviewer with the requirements and the changed
+specification worked these cases, and read the revised RTL for the cycle
+timing of the event. Twelve cases hold and five are faults, of which E9 was
+already in release 1.3. Figures marked (est.) are the reviewer's, from the
+release 1.3 record and the slow-corner Liberty. The drop flag check in the
+last column is a check of the revised bench. After every acquisition whose
+counters the bench reads (every lossless run and the load, peak and overload
+acquisitions), G2_DROPPED must be set exactly when DROPPED0 to DROPPED7 have
+counted a drop since the flag was last cleared. It failed on RTL copies in
+which the flag is never set and in which every job sets it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - All eight scanners cut a job in one cycle (a word with every channel
+       set, twice, 10 cycles apart).
+     - none
+     - Each scanner adds its own rest to its DROPPEDn, and ``regs`` ORs the
+       eight events into bit 9.
+     - Model test of drops in several banks in one cycle. The drop flag
+       check.
+   * - E2
+     - A clearing write of bit 9 lands in the cycle of a drop.
+     - none
+     - The next flags are the flags without the written bits, ORed with the
+       events, so bit 9 stays set.
+     - Model test of a drop in the cycle of the write. ``g2_peak``: twelve
+       clearing writes under sustained drops must keep ``irq`` high through
+       at least one (statistical, since drops come in about two cycles of
+       three), and a write after the drops clears the flag. Failed on a copy
+       in which the write wins.
+   * - E3
+     - A bank drops while its DROPPEDn stands at 2^32 - 1.
+     - none
+     - The event is ``job_fresh && drop_count != 0`` and does not read the
+       counter, which holds at 2^32 - 1.
+     - Model test of a drop at a saturated count, and the RTL structure. No
+       bench run can reach 2^32 drops, so the RTL is never run in this case.
+   * - E4
+     - STOP under overload, with a word flushed in the drain cutting a job.
+     - none
+     - DRAINED needs every unit idle for 8 cycles, so the last drop comes at
+       least 9 cycles before it and bit 9 is set before bit 2.
+     - The drop flag check after the ``g2_peak`` and ``drain`` overload
+       acquisitions, which stop under drops. No run reads bit 9 at the first
+       DRAINED.
+   * - E5
+     - A drop in the first cycle after ``rst_n`` or a soft core reset ends.
+     - none
+     - The scanners' job state resets with the core, and a drop needs two
+       words on one bank, at least about 25 cycles later.
+     - ``g2_peak``: IRQ_FLAGS reads 0 after ``rst_n``, and bit 9 reads 0 after
+       a soft core reset under drops. The drop flag check in every lossless
+       run, each of which starts with ``rst_n``.
+   * - E6
+     - A drop in the first cycle after a soft tag reset ends.
+     - none
+     - The core keeps running, and words in flight and their jobs finish
+       within about 88 cycles of the 256-cycle reset, so no job is left to
+       cut. The flag keeps its value.
+     - Not covered by a run. The ``resets`` run takes its tag reset in
+       lossless traffic and does not check bit 9 after it.
+   * - E7
+     - Soft core reset with bit 9 set and enabled, and ``irq`` high.
+     - none
+     - The flag, its enable, ``irq`` and the scanners' jobs clear on the core
+       reset. Only REQ_IN_RESET outlasts it.
+     - ``g2_peak``: a soft core reset during drops with bit 9 set and enabled,
+       then bit 9 reads 0 and ``irq`` stays low once bit 9 is enabled again.
+       Model test of the core reset. Failed on a copy in which the reset
+       left bit 9 set.
+   * - E8
+     - The two new flops (bit 9 of the flags and of the enables) join chains
+       of 2,126 to 2,127 flops. Stitched by strip, both would go to one
+       chain, which would then have 2,128 or 2,129.
+     - none
+     - The ECO puts them in chains 2 and 3, which had 2,126, so all four
+       chains have 2,127.
+     - Scan shift simulation on the ECO netlist (``make checks-sim`` on the
+       release 1.4 layout).
+   * - E9
+     - The integration notes gave 2,094 flops a chain. A tester that shifts
+       2,094 cycles on release 1.3 loses 32 to 33 bits of every chain.
+     - medium
+     - The integration notes give 2,127, 2,127, 2,126 and 2,126 for release
+       1.3 and 2,127 for each chain of release 1.4.
+     - Scan shift simulation on both final netlists, whose lengths the table
+       quotes.
+   * - E10
+     - Bit 9 behind the register file's group gates.
+     - none
+     - The status gate opens whenever the flags or ``irq`` would change, and
+       the configuration gate on an IRQ_ENABLE write and in core reset.
+     - ``g2_peak``: ``irq`` follows bit 9 only through IRQ_ENABLE bit 9, with
+       the flag set, cleared and set again. Failed on a copy in which ``irq``
+       ignored enable bit 9.
+   * - E11
+     - Drop events reach the status gate's enable from eight scanners in the
+       hub, about 1.5 mm away (est.), in one cycle. Unbuffered, the net comes
+       near the 0.30 pF limit of an x1 output.
+     - none (est.)
+     - None in the plan. Release 1.3 already meets timing on a longer path
+       over the same distance to that enable.
+     - Sign-off timing, slew and capacitance on the release 1.4 layout. Its
+       record gives the status gate enable.
+   * - E12
+     - The worst 1.3 path (``access_address[0]`` to ``access_result[4]``,
+       +0.096 ns at slow) passes an a21oi_2 that drives 297 fF. About 16 fF
+       more on that net (est.) would use up the slack.
+     - none (est.)
+     - Bit 9's cone (47 inputs) is smaller than bit 4's (57). The ECO's repair
+       buffers every read multiplexer net that keeps a slew of 0.9 ns or more
+       at the slow corner.
+     - Sign-off timing on the release 1.4 layout. Its record gives
+       ``access_result[9]``.
+   * - E13
+     - The new ID changes the cones of ``access_result[0]`` and ``[1]`` as well
+       as ``[9]``. On the project's extraction ``access_result[1]`` was the
+       worst 1.3 endpoint (+0.534 ns), which a check of ``access_result[4]``
+       alone misses.
+     - low
+     - The release 1.4 record gives every endpoint whose cone changed:
+       ``access_result[0]``, ``[1]`` and ``[9]``, ``flags[9]``,
+       ``irq_enable[9]``, ``irq`` and the status gate enable.
+     - Sign-off timing on the release 1.4 layout.
+   * - E14
+     - ``irq`` with bit 9 added to its OR.
+     - none
+     - ``irq`` is still a register with no logic after it, and the frozen
+       placement keeps the flop where it was. Only its D cone changes.
+     - Sign-off timing and port budget on the release 1.4 layout, and its
+       frozen check of placement.
+   * - E15
+     - The locked bench's ``spi`` run writes IRQ_ENABLE = 0xFFFF_FFFF and
+       expects 0x1FF. Revision 2 reads 0x3FF, so the run fails, and not every
+       run keeps its exact rows but for the ID.
+     - low
+     - The ECO's bench patch expects 0x3FF, and checks ID against the
+       specification's 0x4741_4C02 rather than the RTL package's constant.
+       Release 1.3's locked bench is unchanged.
+     - ``spi`` run on revision 2 and on release 1.3. Failed on copies with
+       IRQ_ENABLE 9 bits wide and with ID left at 0x4741_4C01.
+   * - E16
+     - A revision 1 driver writes IRQ_ENABLE = 0xFFFF_FFFF and clears flags
+       with 0x1FF. On revision 2 under full load the first drop raises
+       ``irq``, which then stays high.
+     - medium
+     - The section "Revisions" of *Galah-COR integration notes* says that a
+       driver writes 0 to the IRQ_ENABLE bits that its revision does not
+       list, and sets bit 9 only after it has read ID 0x4741_4C02.
+     - Text. Not covered by a run.
+   * - E17
+     - An acquisition with drops leaves bit 9 set, since START keeps it. A
+       host that enables bit 9 for a second run without drops gets ``irq`` at
+       once.
+     - low
+     - The same section has the host clear G2_DROPPED before START. Every drop
+       of the first run comes before its DRAINED (E4).
+     - Text. Not covered by a run. No bench run or model test has the two
+       acquisitions.

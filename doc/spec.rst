@@ -21,6 +21,9 @@ registers*.
 Revision 2 (release 1.4) is a functional ECO on the signed-off layout of
 revision 1 (release 1.3). It adds the interrupt flag G2_DROPPED and a new ID,
 and changes nothing else. Where the two differ, the sections below say so.
+The ECO is signed off as a second level, ``galah_eco1``, with the same limits
+and a frozen-layout check against release 1.3's final database. Its RTL is
+the frozen RTL with the revision's patch applied.
 
 Data flow and units
 -------------------
