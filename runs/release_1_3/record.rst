@@ -42,13 +42,18 @@ from it. The worst setup path is a register-file result bit
 Project checks
 --------------
 
+The clock spread row was measured again after ``make clock-skew`` and ``make
+timing-report`` were changed to read each corner's scaled parasitics as
+sign-off does: the same build of 2bb9570, with the checks of the commit that
+made that change. The other rows are those of the clean run.
+
 ===========================  ==========================================  =======
 Check                        Result                                      Verdict
 ===========================  ==========================================  =======
 clock gating                 97.2% of 8,534 flops behind a gate          pass
 utilization                  52.6% (967,957 of 1,840,516 um2)            pass
-clock spread                 core_clk 0.237 ns slow, 0.147 typ, 0.150    pass
-                             fast; tag_clk 0.103 slow; scan_clk 0.411
+clock spread                 core_clk 0.257 ns slow, 0.147 typ, 0.125    pass
+                             fast; tag_clk 0.127 slow; scan_clk 0.409
                              in shift mode (limit 0.800)
 idle power                   14.4% of full-load standard cells           pass
                              (4.054 of 28.233 mW)
@@ -67,18 +72,28 @@ hand-off views               12 views in ``build/handoff``               pass
 Timing
 ------
 
-``make timing-report`` on the clock check's extraction (``timing.txt``):
+The sign-off command's own figures (``make signoff-timing`` on the clean
+run's ``report.json``, ``timing.txt``), slack in ns:
 
-========  =====  ======  ==========  =========
-Clock     Mode   Corner  Setup (ns)  Hold (ns)
-========  =====  ======  ==========  =========
-core_clk  func   slow    +0.534      +0.188
-core_clk  func   fast    +4.985      +0.100
-tag_clk   func   slow    +3.316      +0.395
-spi_sck   func   slow    +15.154     +0.422
-scan_clk  shift  slow    +18.955     +0.239
-scan_clk  shift  fast    +24.745     +0.105
-========  =====  ======  ==========  =========
+=====  ===============  =======  ======
+Mode   Corner           Setup    Hold
+=====  ===============  =======  ======
+func   slow_1p08V_125C  +0.096   +0.209
+func   typ_1p20V_25C    +3.404   +0.137
+func   fast_1p32V_m40C  +4.530   +0.091
+shift  slow_1p08V_125C  +18.550  +0.270
+shift  typ_1p20V_25C    +22.687  +0.193
+shift  fast_1p32V_m40C  +24.951  +0.106
+bist   slow_1p08V_125C  +0.096   +0.209
+bist   typ_1p20V_25C    +3.404   +0.137
+bist   fast_1p32V_m40C  +4.530   +0.091
+=====  ===============  =======  ======
+
+An earlier version of this record gave core_clk func slow setup as +0.534 ns
+from ``make timing-report``, which then read the unscaled extraction at every
+corner. Sign-off scales capacitance 12% up at the slow corner and 12% down at
+the fast one; ``make timing-report`` now does the same and gives +0.096 ns,
+equal to the command's figure.
 
 The worst setup end is a register-file result bit, and the worst hold end a
 BIST pin of bank 4. Release 1.2 had +0.338 ns and +0.056 ns at these
@@ -129,8 +144,9 @@ and 488 balancing cells, 2,545 in all (release 1.2: 2,805, of them 748
 balancing). Both clocks' trunks take 34 nets and 5,589 um of wire. The flow
 read the spread at 0.156 ns after the tree, 0.367 ns on the estimate after
 global routing, 0.256 ns after detailed routing with 4 clock nets listed as
-detours, and 0.257 ns after the ECO's one round; the clock check on the
-sign-off extraction reads 0.237 ns. Global routing ended at 12 tracks of
+detours, and 0.257 ns after the ECO's one round; the clock check reads 0.257 ns
+on each corner's scaled parasitics (0.237 ns on the unscaled extraction,
+which an earlier version of this record gave). Global routing ended at 12 tracks of
 overflow on 8 gcell edges (release 1.2: 922 on 794).
 
 Cells
