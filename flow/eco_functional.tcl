@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
 source [file join $project_dir flow modes.tcl]
+source [file join $project_dir flow eco_procs.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -34,6 +35,7 @@ proc note_start {} {
 }
 note_start
 set start_cells $cells_before
+
 
 # LOOK-UPS
 proc find_net {name} {
@@ -518,6 +520,22 @@ proc legalize_new {} {
 }
 legalize_new
 
+# REPAIR ON GLOBAL ROUTES
+# Each pass of the detailed router moves some clock wires aside to make room.
+# The new cones are therefore repaired on global routes first, so that one
+# detailed route lays down the change with its buffers, and the repair on the
+# extracted layout after it changes little. Cells that this repair adds or
+# resizes are legalized with the new ones.
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "ECO: [hold_clock_tree 1] clock tree cells and nets held"
+repair_design_helper
+repair_timing_helper -setup
+buffer_read_multiplexer
+hold_clock_tree 0
+global_route -start_incremental
+legalize_new
+
 # WIRES
 # A net keeps its wire only if its pins, and the cells and places behind
 # them, are as before.
@@ -558,10 +576,14 @@ if {![design_is_routed]} {
 
 # RECORD OF THE CHANGE
 set record [open $::env(REPORTS_DIR)/6_eco1_change.txt w]
-puts $record "added [llength $added]"
+set kept {}
 foreach inst $added {
-  puts $record "  [$inst getName] [[$inst getMaster] getName]"
+  if {![catch {$inst getName} name]} {
+    lappend kept "  $name [[$inst getMaster] getName]"
+  }
 }
+puts $record "added [llength $kept]"
+puts $record [join $kept "\n"]
 puts $record "swept [llength $removed]"
 foreach name $removed {
   puts $record "  $name"
