@@ -282,14 +282,14 @@ $(ECO_WORK)/chains.txt: $(FLOW_RESULTS)/6_final.odb scripts/scan_chains.py
 	python3 scripts/scan_chains.py $(FLOW_RESULTS)/6_final.v --order $@ > $(ECO_WORK)/chains.log
 
 $(FLOW_STAMPS)/eco1_patched.sum: FORCE $(ECO_RESULTS)/6_0_start.odb $(ECO_WORK)/cones.txt $(ECO_WORK)/chains.txt
-	$(call flow_stamp,$(ECO_RESULTS)/6_0_start.odb $(ECO_WORK)/cones.txt $(ECO_WORK)/chains.txt flow/eco_functional.tcl flow/modes.tcl $(ROUTE_SETTINGS) $(FLOW_SETTINGS) $(FLOW_MODE_SDCS),eco1_patched)
+	$(call flow_stamp,$(ECO_RESULTS)/6_0_start.odb $(ECO_WORK)/cones.txt $(ECO_WORK)/chains.txt flow/eco_functional.tcl flow/eco_procs.tcl flow/modes.tcl $(ROUTE_SETTINGS) $(FLOW_SETTINGS) $(FLOW_MODE_SDCS),eco1_patched)
 
 $(ECO_RESULTS)/6_eco1_patched.odb: $(FLOW_STAMPS)/eco1_patched.sum
 	ECO_CONES=$(ECO_WORK)/cones.txt ECO_CHAINS=$(ECO_WORK)/chains.txt \
 	  $(ECO_ORFS) RUN_SCRIPT=$(abspath flow/eco_functional.tcl) RUN_LOG_NAME_STEM=6_0_eco1_patch run || (rm -f $@; exit 1)
 
 $(FLOW_STAMPS)/eco1_fill.sum: FORCE $(ECO_RESULTS)/6_eco1_patched.odb $(ECO_RESULTS)/6_eco1_patched.equivalent
-	$(call flow_stamp,$(ECO_RESULTS)/6_eco1_patched.odb flow/eco_repair.tcl $(ECO_INPUTS) $(ROUTE_SETTINGS) $(FLOW_SETTINGS),eco1_fill)
+	$(call flow_stamp,$(ECO_RESULTS)/6_eco1_patched.odb flow/eco_repair.tcl flow/eco_procs.tcl $(ECO_INPUTS) $(ROUTE_SETTINGS) $(FLOW_SETTINGS),eco1_fill)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_STAMPS)/eco1_fill.sum
 	$(ECO_ORFS) RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=6_1_eco1 run || (rm -f $@; exit 1)
