@@ -35,6 +35,8 @@ proc note_start {} {
 }
 note_start
 set start_cells $cells_before
+write_start_cells $::env(RESULTS_DIR)/6_0_start.cells
+read_start_cells $::env(RESULTS_DIR)/6_0_start.cells
 
 
 # LOOK-UPS
@@ -166,7 +168,7 @@ foreach line $lines {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   lappend new_registers [list $inst $sibling]
-  puts "ECO: new register $name ([$inst getMaster] by $sibling_name)"
+  puts "ECO: new register $name ([[$inst getMaster] getName] by $sibling_name)"
 }
 
 # CLOCK
@@ -502,23 +504,7 @@ dict for {inst -} $movable {
 }
 puts "ECO: $retapped inputs moved to a nearer copy of their net"
 
-proc legalize_new {} {
-  global block cells_before
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-legalize_new
+legalize_new_cells
 
 # REPAIR ON GLOBAL ROUTES
 # Each pass of the detailed router moves some clock wires aside to make room.
@@ -528,13 +514,14 @@ legalize_new
 # resizes are legalized with the new ones.
 global_route -end_incremental
 estimate_parasitics -global_routing
-puts "ECO: [hold_clock_tree 1] clock tree cells and nets held"
+puts "ECO: [hold_clock_tree 1] clock tree cells and nets held, [hold_start_cells 1] start cells held"
 repair_design_helper
 repair_timing_helper -setup
+hold_start_cells 0
 buffer_read_multiplexer
 hold_clock_tree 0
 global_route -start_incremental
-legalize_new
+legalize_new_cells
 
 # WIRES
 # A net keeps its wire only if its pins, and the cells and places behind

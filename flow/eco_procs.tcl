@@ -31,7 +31,7 @@ proc hold_clock_tree {hold} {
 # access_result across the north strip, and its long nets are driven by
 # small AOI gates within their slew limit but with slews of 1 to 2 ns at the
 # slow corner. A data net of its cone whose slew stays at 0.9 ns or more after
-# the repair gets a buffer by its driver.
+# the repair gets a buffer by its driver, the driver itself left as it is.
 set mux_slew_bound 0.9
 
 proc pin_slew {pin} {
@@ -65,3 +65,57 @@ proc buffer_read_multiplexer {} {
   return $buffered
 }
 
+
+# START CELLS
+# The frozen layout's cells keep their places and sizes. They are held while a
+# repair runs, so that it buffers and sizes only the ECO's own cells, and
+# locked while the new cells are legalized. The list is written once, from
+# the start database.
+proc write_start_cells {file} {
+  set out [open $file w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    puts $out [$inst getName]
+  }
+  close $out
+}
+
+proc read_start_cells {file} {
+  set ::start_cells [dict create]
+  set in [open $file]
+  while {[gets $in name] >= 0} {
+    dict set ::start_cells $name 1
+  }
+  close $in
+}
+
+proc hold_start_cells {hold} {
+  if {!$hold} {
+    foreach inst $::start_held {
+      $inst setDoNotTouch 0
+    }
+    set ::start_held {}
+    return 0
+  }
+  set ::start_held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend ::start_held $inst
+    }
+  }
+  return [llength $::start_held]
+}
+
+proc legalize_new_cells {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::start_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}

@@ -3,6 +3,7 @@ load_design 6_eco1_patched.odb 6_0_start.sdc
 set project_dir [file dirname [file dirname [file normalize [info script]]]]
 source [file join $project_dir flow modes.tcl]
 source [file join $project_dir flow eco_procs.tcl]
+read_start_cells $::env(RESULTS_DIR)/6_0_start.cells
 set block [ord::get_db_block]
 
 # MODES
@@ -117,31 +118,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   # Repair
-  puts "ECO round $round: [hold_clock_tree 1] clock tree cells and nets held"
+  puts "ECO round $round: [hold_clock_tree 1] clock tree cells and nets held, [hold_start_cells 1] start cells held"
   repair_design_helper
   repair_timing_helper -setup
+  hold_start_cells 0
   buffer_read_multiplexer
+  hold_start_cells 1
   repair_timing_helper -hold
+  hold_start_cells 0
   hold_clock_tree 0
 
-  # Only new, resized and moved cells are legalized: the others are locked
-  # meanwhile, and set free again after.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    set name [$inst getName]
-    if {[dict exists $cells_before $name]
-        && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  # Only the ECO's cells are legalized: every start cell is locked meanwhile.
+  legalize_new_cells
 
   # A net keeps its wire only if its pins, and the cells and places behind
   # them, are as before.

@@ -1,0 +1,106 @@
+ECO of release 1.4
+==================
+
+Release 1.4 is revision 2 of the chip: the G2_DROPPED interrupt flag (bit 9
+of IRQ_FLAGS and IRQ_ENABLE) and ID 0x4741_4C02, made as a functional ECO on
+the routed database of release 1.3. The frozen flow still rebuilds release
+1.3 (``make release-1-3-sums`` compares the final DEF and netlist with
+``runs/release_1_3/final.sha256``), and the ECO works on a copy of that
+database in a flow variant of its own.
+
+The patch
+---------
+
+``eco/galah_eco1.patch`` changes four RTL files (``galah_pkg``,
+``g2_scanner``, ``galah_core``, ``regs``), the reference model and its tests,
+the bench and the receiver's extra bench; make applies it to a copy under
+``build/eco1/src``. Each scanner gives a drop event in the cycle in which its
+DROPPED counter adds a cut-off job, read from the job state and not from the
+counter, and the register file ORs the eight events into bit 9 of its flags.
+Two registers are new: ``flags[9]`` behind the status group's gate and
+``irq_enable[9]`` behind the configuration gate.
+
+Finding the change
+------------------
+
+The revised RTL is synthesized with the frozen script. Its netlist is then
+compared with the routed database's own netlist, endpoint by endpoint
+(``flow/eco_cones.py``), by simulating both on the same leaf values at five
+densities. Seven endpoints changed, besides the two new registers' clock and
+reset pins::
+
+    u_core.u_regs.u_status_gate.u_cell/GATE
+    u_core.u_regs.access_result[0]$_DFFE_PN0P_/D    (ID bit 0)
+    u_core.u_regs.access_result[1]$_DFFE_PN0P_/D    (ID bit 1)
+    u_core.u_regs.access_result[9]$_DFFE_PN0P_/D
+    u_core.u_regs.irq_enable[9]$_DFFE_PN0P_/D
+    u_core.u_regs.flags[9]$_DFF_PN0_/D
+    u_core.u_regs.irq$_DFF_PN0_/D
+
+Their cones are copied from the revised netlist, down to registers or to a
+net of the database that carries the same function. Two ways of matching
+those nets failed and were caught by the equivalence check of the patched
+layout (``make eco-equivalence``):
+
+- By name. The routed database keeps synthesis's net names, but repair had
+  put an inverter pair on ``_04141_``, so the net named ``_04142_`` carried
+  the complement of its synthesized function; ``irq_enable[9]`` loaded on
+  every cycle with address 0x0004 (NOT-EQUIVALENT, a witness with
+  ``access_start`` = 0).
+- By simulation alone. The two syntheses fill the RTL's don't-care cases of
+  the register decode differently, so a net that agreed with the revised one
+  on every drawn pattern still differed, and the status gate's enable was
+  refused.
+
+A net of the database is now taken only where both cones read the same
+leaves and agree on every combination of them: exhaustively up to 14 leaves,
+and above that by an SMT miter that z3 must find unsatisfiable. The patched
+layout then proves EQUIVALENT to the revised synthesis with ``scan_en`` held
+low, and a copy with one exclusive OR among the ECO's cells inverted is
+refused. The copy is 237 gates, with 63 nets of the database reused; 100
+gates that fed only the old cones were swept.
+
+Placement, scan and clock
+-------------------------
+
+Every start cell is locked while the new cells are legalized. The copied
+cells are placed by relaxation to the mean of the pins that they connect to,
+a net of the database counting with its pin nearest to the cell, and each
+input is then moved to the copy of its net, through the repair buffers, that
+runs nearest (45 inputs). Placed at the centroid of all their pins, as a
+first run did, the read-multiplexer copies spread across the north strip:
+-4.37 ns at ``access_result[0]`` after repair.
+
+The two registers stand by a register of their own group and hang on the
+clock leaf of that group with the fewest sinks (``clknet_leaf_7__00792_``,
+``clknet_leaf_27__00691_``), below the fanout limit of 8. They join chains 2
+and 3, which had 2,126 flops, so all four chains now have 2,127.
+
+Routing and repair
+------------------
+
+The first complete run routed the change, then repaired it on the extraction
+and routed again. Each detailed route moved clock wires aside: 19 clock nets
+in the first and 28 in the second, among them the branch to scanner 7's
+dropped counter, which came 33 ps later. The flow's spread check stopped the
+ECO at 0.305 ns against the 0.300 ns bound. Routing every lengthened clock
+net again on its own gave 0.309 ns. The stage now repairs the new cones on
+global routes before their one detailed route, so the repair on the
+extraction changes little:
+
+==============================  ==========  ==========  ==========
+figure (flow's extraction)      release     after the   after the
+                                1.3         change      repair
+==============================  ==========  ==========  ==========
+setup, slow corner              +0.096 ns   -0.189 ns   +0.171 ns
+hold, fast corner               +0.091 ns   +0.091 ns   +0.095 ns
+core_clk spread, slow and fast  0.256,      0.258,      0.261,
+                                0.107 ns    0.116 ns    0.116 ns
+limits missed (slew, cap, fan)  0, 0, 0     0, 5, 0     0, 0, 0
+==============================  ==========  ==========  ==========
+
+The read multiplexer: the worst path of release 1.3 ran from
+``access_address[0]`` through ``_57770_`` (a21oi_2, 297 fF, 1.93 ns slew) to
+``access_result[4]``. Every data net of the multiplexer's cone that keeps a
+slew of 0.9 ns or more at the slow corner gets a buffer by its driver: 42 on
+global routes and 126 on the extraction.
