@@ -206,8 +206,111 @@ plusargs = ["+first_ns=-24", "+first_ns=-20"]
 start = "build/flow/results/ihp-sg13g2/galah/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-except = []
-reason = "to be filled in from the first run"
+except = [
+  "u_core.u_regs.flags[9]$_DFF_PN0_",
+  "u_core.u_regs.irq_enable[9]$_DFFE_PN0P_",
+  "_36277_",
+  "_41204_",
+  "_41230_",
+  "_41305_",
+  "_41367_",
+  "_41373_",
+  "_41374_",
+  "_41375_",
+  "_41376_",
+  "_41377_",
+  "_41378_",
+  "_41379_",
+  "_41380_",
+  "_41381_",
+  "_41382_",
+  "_41390_",
+  "_57247_",
+  "_57252_",
+  "_57254_",
+  "_57257_",
+  "_57260_",
+  "_57261_",
+  "_57264_",
+  "_57265_",
+  "_57301_",
+  "_57302_",
+  "_57303_",
+  "_57317_",
+  "_57318_",
+  "_57417_",
+  "_57421_",
+  "_57425_",
+  "_57454_",
+  "_57480_",
+  "_57481_",
+  "_57483_",
+  "_57485_",
+  "_57486_",
+  "_57488_",
+  "_57523_",
+  "_57541_",
+  "_57542_",
+  "_57544_",
+  "_57555_",
+  "_57556_",
+  "_57557_",
+  "_57558_",
+  "_57559_",
+  "_57561_",
+  "_57562_",
+  "_57564_",
+  "_57566_",
+  "_57567_",
+  "_57568_",
+  "_57571_",
+  "_57587_",
+  "_57588_",
+  "_57589_",
+  "_57590_",
+  "_57591_",
+  "_57618_",
+  "_57619_",
+  "_57620_",
+  "_57634_",
+  "_57991_",
+  "_57993_",
+  "_57994_",
+  "_57995_",
+  "_57996_",
+  "_57997_",
+  "_57998_",
+  "_58004_",
+  "_58015_",
+  "_58021_",
+  "_58022_",
+  "_58024_",
+  "_58025_",
+  "_58026_",
+  "_58027_",
+  "_58028_",
+  "_58029_",
+  "_58030_",
+  "_58031_",
+  "load_slew16965",
+  "load_slew16972",
+  "rebuffer11637",
+  "rebuffer12537",
+  "rebuffer14514",
+  "rebuffer14557",
+  "rebuffer14558",
+  "rebuffer15019",
+  "rebuffer7832",
+  "rebuffer9443",
+  "rebuffer9567",
+  "rebuffer9607",
+  "rebuffer9660",
+  "rebuffer9662",
+  "remap14820",
+  "remap14821",
+  "remap14822",
+]
+reason = "the two new registers (flags[9] and irq_enable[9]) are new sinks of their groups' clock leaves; the other names are the gates of the old cones that fed only the changed endpoints, swept as dead by the ECO stage (its change record, 6_eco1_change.txt, lists them)"
 
 # ECO TARGETS
 # Set from the plan of the change before the first run: two registers and
