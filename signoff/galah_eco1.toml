@@ -207,6 +207,9 @@ start = "build/flow/results/ihp-sg13g2/galah/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
 except = [
+  "_62459_",
+  "_62990_",
+  "u_core.g_bank[6].u_g2_scanner.drop_count[1]$_DFF_PN0_",
   "u_core.u_regs.flags[9]$_DFF_PN0_",
   "u_core.u_regs.irq_enable[9]$_DFFE_PN0P_",
   "_36277_",
@@ -310,7 +313,7 @@ except = [
   "remap14821",
   "remap14822",
 ]
-reason = "the two new registers (flags[9] and irq_enable[9]) are new sinks of their groups' clock leaves; the other names are the gates of the old cones that fed only the changed endpoints, swept as dead by the ECO stage (its change record, 6_eco1_change.txt, lists them)"
+reason = "three start cells in scanner 6's corner of the hub were slid along their rows by 0.5 to 2.4 um while the new cells beside them were legalized; the two new registers (flags[9] and irq_enable[9]) are new sinks of their groups' clock leaves; the other names are the gates of the old cones that fed only the changed endpoints, swept as dead by the ECO stage (its change record, 6_eco1_change.txt, lists them)"
 
 # ECO TARGETS
 # Set from the plan of the change before the first run: two registers and
