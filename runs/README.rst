@@ -51,6 +51,14 @@ release_1_3        sign-off from a      +0.096    0          +0.091   12 tracks 
                    clean clone of
                    2bb9570, release
                    run
+eco1               ECO of release 1.4:  see       see        see      not read              0        see record
+                   trials to the final  record    record     record
+                   database
+release_1_4        sign-off of both     +0.297    0          +0.091   as release_1_3        0        974,375 um2, 52.9% of the L
+                   levels from a clean
+                   checkout
+drc_extra          the kit's extra DRC  not run   not run    not run  not run               10 slit  not read
+                   rules on the GDS                                                         markers
 =================  ===================  ========  =========  =======  ====================  =======  ===========================
 
 For ``first_route`` the WNS is between registers at the slow corner, the TNS

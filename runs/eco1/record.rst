@@ -86,21 +86,81 @@ dropped counter, which came 33 ps later. The flow's spread check stopped the
 ECO at 0.305 ns against the 0.300 ns bound. Routing every lengthened clock
 net again on its own gave 0.309 ns. The stage now repairs the new cones on
 global routes before their one detailed route, so the repair on the
-extraction changes little:
+extraction changes little.
+
+The first sign-off run of the ECO level then failed its frozen check: the
+repair had resized and moved 168 start cells and removed 38. Every start
+cell is now held (do-not-touch) while a repair runs, so that the repair
+sizes and buffers only the ECO's cells, and locked while they are
+legalized. The read multiplexer's buffers go in behind start cells whose
+size stays. Figures of the flow's own extraction on the final ECO:
 
 ==============================  ==========  ==========  ==========
 figure (flow's extraction)      release     after the   after the
                                 1.3         change      repair
 ==============================  ==========  ==========  ==========
-setup, slow corner              +0.096 ns   -0.189 ns   +0.171 ns
-hold, fast corner               +0.091 ns   +0.091 ns   +0.095 ns
-core_clk spread, slow and fast  0.256,      0.258,      0.261,
-                                0.107 ns    0.116 ns    0.116 ns
-limits missed (slew, cap, fan)  0, 0, 0     0, 5, 0     0, 0, 0
+setup, slow corner              +0.096 ns   -0.087 ns   +0.297 ns
+hold, fast corner               +0.091 ns   +0.091 ns   +0.091 ns
+core_clk spread, slow and fast  0.256,      0.254,      0.254,
+                                0.107 ns    0.108 ns    0.108 ns
+limits missed (slew, cap, fan)  0, 0, 0     0, 2, 0     0, 0, 0
 ==============================  ==========  ==========  ==========
 
 The read multiplexer: the worst path of release 1.3 ran from
 ``access_address[0]`` through ``_57770_`` (a21oi_2, 297 fF, 1.93 ns slew) to
 ``access_result[4]``. Every data net of the multiplexer's cone that keeps a
-slew of 0.9 ns or more at the slow corner gets a buffer by its driver: 42 on
-global routes and 126 on the extraction.
+slew of 0.9 ns or more at the slow corner gets a buffer by its driver: 46 on
+global routes and 128 on the extraction. The worst setup end is now the
+status gate's enable, the path from the scanners' drop counts in the hub to
+the register file, at +0.297 ns on the flow's extraction.
+
+The frozen check
+----------------
+
+The sign-off command's frozen check on the ECO's final layout against
+release 1.3's final DEF (run ``release_1_4``)::
+
+    PASS  frozen       11 of 11 items passed
+    figures: cells_added 714, cells_removed 100, cells_resized 0, cells_moved 3, nets_rerouted 1757
+
+It keeps ports, pins, pin order, outline, placement and clock tree, and the
+wires and vias of TopMetal1, TopVia1, TopMetal2 and TopVia2. Its exceptions
+are the two new registers (new sinks of their groups' clock leaves), the 100
+gates that the ECO swept, and three start cells that the legalizer slid by
+0.5 to 2.4 um along their rows beside new cells in scanner 6's corner of the
+hub (``_62459_``, ``_62990_`` and scanner 6's ``drop_count[1]``). The cells
+added are the 237 copied gates, the 2 registers, 174 read-multiplexer
+buffers, 140 hold buffers and 161 repair buffers. ``change.txt`` is the
+functional stage's change record with the added and swept cells and the 834
+nets whose wires it took up.
+
+Two of the bounds set for the ECO before its first run are missed and stand
+in ``tb/pending``: cells added (714 against 600) and start cells moved (3
+against 0). The cause of the second is not found: every start cell is locked
+while the legalizer runs, yet these three moved.
+
+Before and after
+----------------
+
+Sign-off command, slack in ns, and our checks, on the release 1.3 and
+release 1.4 layouts of run ``release_1_4``:
+
+===============================  ================  ================
+figure                           release 1.3       release 1.4
+===============================  ================  ================
+setup func slow, typ, fast       +0.096, +3.404,   +0.297, +3.421,
+                                 +4.530            +4.531
+hold func slow, typ, fast        +0.209, +0.137,   +0.208, +0.136,
+                                 +0.091            +0.091
+setup shift slow, typ, fast      +18.550,          +18.533,
+                                 +22.687, +24.951  +22.679, +24.947
+hold shift slow, typ, fast       +0.270, +0.193,   +0.279, +0.186,
+                                 +0.106            +0.105
+core_clk spread slow, typ, fast  0.257, 0.147,     0.254, 0.151,
+                                 0.125 ns          0.123 ns
+idle, partial (of full load)     14.4%, 30.0%      14.3%, 30.0%
+full load, whole chip            40.21 mW          40.26 mW
+placed cells, utilization        53,724, 52.6%     54,338, 52.9%
+===============================  ================  ================
+
+The bist mode's figures equal func's at each corner.
