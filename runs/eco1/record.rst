@@ -136,8 +136,11 @@ nets whose wires it took up.
 
 Two of the bounds set for the ECO before its first run are missed and stand
 in ``tb/pending``: cells added (714 against 600) and start cells moved (3
-against 0). The cause of the second is not found: every start cell is locked
-while the legalizer runs, yet these three moved.
+against 0). Which step moves these three is not yet found. ``_62459_`` moved in
+the functional stage and ``_62990_`` in the repair on the extraction; in both
+stages start cells are held while the repair sizes cells and locked while the
+legalizer runs, but not while buffers are inserted on the read multiplexer's
+nets, which is the likeliest cause.
 
 Before and after
 ----------------
