@@ -58,7 +58,8 @@ release_1_4        sign-off of both     +0.297    0          +0.091   as release
                    levels from a clean
                    checkout
 drc_extra          the kit's extra DRC  not run   not run    not run  not run               10 slit  not read
-                   rules on the GDS                                                         markers
+                   rules on the GDS of                                                      markers
+                   1.3 and of 1.4                                                           on each
 =================  ===================  ========  =========  =======  ====================  =======  ===========================
 
 For ``first_route`` the WNS is between registers at the slow corner, the TNS

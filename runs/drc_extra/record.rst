@@ -32,6 +32,26 @@ Pad.fR markers (a recommended 7 um metal exit from a pad) lie inside the
 kit's bond pad and I/O cell where they abut, which sign-off reads as black
 boxes and does not count.
 
+Release 1.4
+-----------
+
+``make drc-extra``'s command on the GDS of the release 1.4 build (run
+``release_1_4``, commit 3dbd536), ``signoff run build/drc_extra/galah_eco1.toml
+--only drc -j 8``: 4,787 s. The same ten markers, at the same places, and the
+same 871 uncounted Pad.fR markers::
+
+    FAIL  drc          3 of 5 items passed, 4787 s
+      fail rule/Slt.c.TM1: 3 of 'Max. TopMetal1 width without requiring a slit = 30.00'
+        at (1944.00, 329.44), (2654.63, 622.34), (2654.63, 1225.00)
+      fail rule/Slt.c.TM2: 7 of 'Max. TopMetal2 width without requiring a slit = 30.00'
+        at (2657.63, 501.00), (2631.38, 622.34), (2631.38, 1225.00) and 4 more
+    SIGNOFF FAIL galah_eco1 (not signed off): 0 passed; failed: drc
+
+The ECO added nothing that the extra rules flag.
+
+Fix
+---
+
 Not fixed. Narrowing the feeds to 30 um, or slitting them, changes the grid's
 TopMetal1 and TopMetal2, which release 1.3's database and the ECO's frozen
 table both hold unchanged. The fix belongs to the next full revision of the
