@@ -140,8 +140,16 @@ of a channel-15 beat.
 
 Data must be valid from 4.5 ns to 11.0 ns after a rising edge of ``tag_clk``
 at the pads (input delay 1.0 ns minimum and 4.5 ns maximum against the
-forwarded clock), and is captured on the next rising edge. The interval
-between two syncs must stay under half the timestamp wrap, 134.2 us.
+forwarded clock), and is captured on the next rising edge. ``tag_clk`` may
+stop between beats and through a reset. A beat is written into the FIFO on the
+edge after the one that captures it, so the converter gives one more edge
+after its last tag.
+
+The interval between two syncs must stay under half the timestamp wrap,
+134.2 us. This holds while intake is open. After a longer gap, such as the
+laser switched off between acquisitions, the loop takes the next sync as
+missed syncs or as a loss of the grid, depending on the gap modulo the wrap,
+and the host waits for LOCK before the next START.
 
 A beat is taken when the tag domain is out of reset at the edge that captures
 it. Beats captured while the tag domain or the core is in reset are lost
@@ -327,16 +335,19 @@ read 0 and ignore writes. Bits not listed read 0. RO registers ignore writes.
    * - 0x0009
      - PERIOD
      - RO
-     - [19:0] integer ps of the loop's laser period T
+     - [19:0] integer ps of the loop's laser period T, reset 0
    * - 0x000A
      - PHASE_ERROR
      - RO
-     - signed error of the last tracked sync, integer ps
+     - signed error of the last tracked sync, the sync's time less its
+       predicted time, rounded down to whole ps (a late sync reads positive),
+       reset 0. A sync that sets the phase or the period writes 0.
    * - 0x000B
      - BIST_INJECT
      - RW
-     - bit 31 enable, [24:16] word address, [3:0] macro (0 to 7 bank n, 8
-       pattern, 9 to 15 none), reset 0
+     - bit 31 enable, [24:16] word address (the pattern macro uses address
+       bits 23 to 16), [3:0] macro (0 to 7 bank n, 8 pattern, 9 to 15 none),
+       reset 0
    * - 0x0010 to 0x0017
      - GATE0 to GATE7
      - RW
@@ -389,11 +400,12 @@ read 0 and ignore writes. Bits not listed read 0. RO registers ignore writes.
      - BIST_RESULT
      - RO
      - [8:0] fail flag per macro (bit n = bank n, bit 8 = pattern), bit 16
-       DONE
+       DONE, cleared when a run starts
    * - 0x0041 to 0x0049
      - BIST_FAIL_ADDR0 to 8
      - RO
-     - [8:0] first failing address of macro n, 0 if none
+     - [8:0] first failing address of macro n, 0 if none, cleared when a run
+       starts
    * - 0x1000 to 0x10FF
      - PATTERN window
      - RO
@@ -462,10 +474,10 @@ Every register except REQ_IN_RESET returns to its reset value on a core reset
      - a clear is in progress
    * - 7
      - BIST_DONE
-     - the last BIST run has finished
+     - the last BIST run has finished, cleared when a run starts
    * - 8
      - BIST_FAIL
-     - the last BIST run found a fault in any macro
+     - the last BIST run found a fault in any macro, cleared when a run starts
 
 .. list-table:: IRQ_FLAGS (0x0003) and IRQ_ENABLE (0x0004)
    :header-rows: 1
@@ -491,7 +503,8 @@ Every register except REQ_IN_RESET returns to its reset value on a core reset
      - a BIST run finishes
    * - 5
      - FIFO_OVERFLOW
-     - a tag is lost at a full FIFO
+     - a nonzero count of lost tags is added to OVERFLOW_TAGS (in a BIST run
+       modulo 16, see BIST_START under "Acquisition")
    * - 6
      - REQ_IN_RESET
      - an SPI access met the core in reset
@@ -526,10 +539,17 @@ enable bit together with the scanners' jobs, so no drop from before the reset
 can set it afterwards. A soft tag reset leaves it. On revision 1 bit 9 reads 0
 in both registers, and writing it has no effect.
 
-PRESCALE values under 2 act as 2 and values over 6 act as 6. Any change of
-the effective value restarts the loop, which unlocks. LOCK_THRESHOLD and
-UNLOCK_THRESHOLD bound the absolute phase error for lock (16 errors in a row
-under the first) and unlock (4 in a row over the second).
+PRESCALE values under 2 act as 2 and values over 6 act as 6, and read back as
+written. Any change of the effective value restarts the loop, which unlocks.
+The converter's prescaler is changed first, and PRESCALE is written after it.
+A sync of the old prescale that reaches the loop after the write sets a wrong
+period, and the loop can then stay locked to it. For example, P raised from 4
+to 8 in PRESCALE before the converter gives a lock at half the true period.
+
+The loop declares lock after 16 errors in a row with a magnitude under
+LOCK_THRESHOLD and unlocks after 4 in a row with a magnitude over
+UNLOCK_THRESHOLD. Each error is compared with the threshold at its 16
+fraction bits, not rounded to whole ps.
 
 The phase gate of channel n passes a detector tag when
 gate_lo <= phase <= gate_hi, or, when gate_lo > gate_hi, when
@@ -556,7 +576,8 @@ Acquisition
 -----------
 
 START is taken when no acquisition, drain, clear or BIST runs. It clears every
-counter register (not the memories) and starts the acquisition. The first pulse
+counter register (not the memories) and starts the acquisition. START also
+empties the g2 history, so no pair spans two acquisitions. The first pulse
 counted is the pulse of the first tag placed after START, sync or detector. The
 histograms add to what the memories hold, so the host writes CLEAR before START
 when it wants fresh histograms. START does not wait for lock. Tags placed
@@ -587,8 +608,9 @@ run, and the front end takes them when it restarts. Later beats are lost, and
 the loop sees the run as a gap in the syncs and normally unlocks. A soft tag
 reset during a run clears both sides of the FIFO, so when the run ends the
 FIFO holds only beats that arrived after that reset ended. OVERFLOW_TAGS takes the
-lost beats from a 4-bit Gray count when the front end restarts, which makes it
-exact only up to 15 lost beats per run. The host runs BIST with the converter
+lost beats from a 4-bit Gray count when the front end restarts. Lost beats are
+counted modulo 16 per run, a soft tag reset during the run discards them, and
+FIFO_OVERFLOW follows the count. The host runs BIST with the converter
 quiet, or ignores OVERFLOW_TAGS and waits for LOCK after the run. BIST_DONE and
 the per-macro results follow in STATUS, IRQ_FLAGS and BIST_RESULT. With
 BIST_INJECT enabled, the collar of the chosen macro flips bit 0 of every BIST
@@ -671,8 +693,8 @@ an update leaves a histogram bin at 2^32 - 1.
    * - LATE_TAGS
      - tags, sync or detector, placed in a pulse already completed, or outside
        [-T, 1,024 T) of the grid, which includes every tag before the loop has
-       a period
-     - while acquiring
+       a period and, after a reset, the sync that sets the period
+     - from START until intake closes
    * - INVALID_TAGS
      - beats with channel 9 to 14
      - always, except during BIST
@@ -680,7 +702,8 @@ an update leaves a histogram bin at 2^32 - 1.
      - tags lost at a full FIFO
      - always, see BIST below
    * - MISSED_SYNCS
-     - sync intervals that passed without a sync while the loop tracked
+     - sync intervals that passed without a sync while the loop tracked. At a
+       loss of the grid the loop keeps its period and counts no missed syncs.
      - always, except during BIST
    * - ACQ_CYCLES
      - core cycles from the cycle after START is taken to the cycle STOP is
@@ -692,11 +715,11 @@ an update leaves a histogram bin at 2^32 - 1.
    * - GATED_TAGS
      - detector tags accepted into their pulse but outside their channel's
        phase gate
-     - while acquiring
+     - from START until intake closes
    * - SINGLESn
      - detector tags of channel n accepted into their pulse and inside the
        gate
-     - while acquiring
+     - from START until intake closes
    * - RETIREDn
      - pair updates sent by scanner n to bank n
      - while acquiring and draining
@@ -704,16 +727,21 @@ an update leaves a histogram bin at 2^32 - 1.
      - pair updates of scanner n cut off by a new job
      - while acquiring and draining
 
-The tag that closes intake at a STOP is not counted anywhere. The rates that
+Tags of the open pulse that arrive after STOP are counted. The tag that
+closes intake at a STOP is not counted anywhere. The rates that
 the bench measures are RETIRED summed over the banks, and PULSES, each divided
 by ACQ_CYCLES.
 
 Lossless rate and drop bias
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A bank never drops while its channel's hits are at least 8 x G2_DEPTH + 7 core
-cycles apart: 71 cycles (617 ns) at the chosen depth of 8, one hit in 46.9
-pulses at 76 MHz (1,620 kHz). Random hits come closer than that now and then,
+A bank never drops while the words that hold its channel leave the occupancy
+builder at least 8 x G2_DEPTH + 7 core cycles apart. While syncs arrive, a
+word leaves at most one sync interval after its pulse, so hits of one channel
+at least 71 cycles plus one sync interval apart never drop. At the chosen
+depth of 8, a 76 MHz laser and P = 4 that is 71 x 8.695 ns + 4 x 13.16 ns =
+617 ns + 53 ns = 670 ns, one hit in 46.9 + 4 = 50.9 pulses (1,492 kHz).
+Random hits come closer than that now and then,
 and for them the reference model gives a much lower rate. Under overload the
 scanner works in ascending lag, so the longest lags are lost first, and g2 at
 long lags reads low by the dropped fraction of its lag band. RETIRED and
@@ -797,7 +825,8 @@ flop without one is qualified by a valid bit that has one.
      - exactly 256 core cycles (2.23 us)
    * - soft tag reset (CONTROL bit 4)
      - tag domain and FIFO, both sides
-     - core domain, counters (OVERFLOW_TAGS included), loop state
+     - core domain, counters (OVERFLOW_TAGS keeps what it has added, and lost
+       beats not yet added are discarded), loop state
      - exactly 256 core cycles (2.23 us)
    * - ``spi_cs_n`` high
      - SPI frame: state, shift registers, status synchronizers, and MISO goes

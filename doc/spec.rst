@@ -161,17 +161,21 @@ Gray code on the write side and summed in the core domain, which keeps the
 
 Timestamps wrap at 2^28 ps (268.4 us). Time differences are taken modulo
 the wrap, and the interval between syncs must therefore stay under half of it
-(134.2 us).
+(134.2 us) while intake is open.
 
 Digital PLL
 ~~~~~~~~~~~
 
 The converter prescales the laser by P = 2^k, k = 2 to 6. The loop holds the
 laser period T in 20 integer and 16 fraction bits of picoseconds and the grid
-origin in 28 + 16 bits. The first sync after reset, unlock or a change of
-prescale sets the phase, and the second sets the period. From then on each sync
-gives an error against the prediction, and a proportional-integral filter with
-shift gains corrects phase and period. Lock is declared after 16 consecutive
+origin in 28 + 16 bits. The first sync after reset, an unlock by errors or a
+change of prescale sets the phase, and the second sets the period. From then on
+each sync gives an error against the prediction, and a proportional-integral
+filter with shift gains corrects phase and period. With e the sync's time less
+its prediction, in units of 2^-16 ps, the grid origin moves to the prediction
+plus floor(e / 2^phase shift), T grows by floor(e / 2^(period shift + k)) and
+P x T by P times that. Later syncs are predicted at whole multiples of P x T
+from the origin. Lock is declared after 16 consecutive
 errors under the lock threshold and lost after 4 consecutive errors over the
 unlock threshold.
 
@@ -194,9 +198,9 @@ latency.
 Because the error is reduced by whole sync intervals, a lost sync costs no
 phase step. The pulse index advances by the intervals that passed and the
 missed syncs are counted. The divider resolves up to 15 whole intervals. A gap
-of 16 or more, or a negative one, is treated as a loss of the grid: the loop
-unlocks, sets its phase again from that sync and advances the pulse index by a
-fixed 1,024 pulses.
+of 16 or more, or a negative one, is treated as a loss of the grid. The loop
+then unlocks, sets its phase again from that sync, keeps its period, counts no
+missed syncs and advances the pulse index by a fixed 1,024 pulses.
 
 Resampler and occupancy builder
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,8 +215,13 @@ sync or after a late one. A tag outside that range, which includes any tag
 before the loop has a period, is counted as late. The quotient gives the pulse
 offset and the first 8 fraction bits give the phase. A sync meets the grid as it stood
 before its own correction, so it is placed against the previous sync's grid.
-The sync that sets the period has no such grid and lands in the first pulse of
-the grid that it sets. The phase gate passes a
+The sync that sets the period is placed in the same way, against the grid that
+the phase sync set, with the period that the loop held before. After a reset
+the loop has no period yet, so this sync is counted as late. For example,
+START, a phase sync, a period sync and then a detector tag in the next pulse
+give LATE_TAGS = 2, the detector tag in SINGLES and the detector's pulse as the
+first pulse counted. After an unlock by errors or a change of prescale the loop
+keeps its old period, so the period sync is placed. The phase gate passes a
 detector tag when gate_lo <= phase <= gate_hi, and wraps when gate_lo >
 gate_hi.
 
@@ -1384,9 +1393,16 @@ Throughput, drain time and lossless rate
   goal of 7.9. This holds at any depth, because each job is longer than the
   time between words.
 - Lossless rate. A job holds at most 8 x G2_DEPTH + 7 updates and a scanner
-  retires one per cycle from the cycle after its load, so a bank never drops
-  while its channel's hits are at least 8 x G2_DEPTH + 7 cycles apart: 71
-  cycles (617 ns) at depth 8, or one hit per 46.9 pulses at 76 MHz. The rate
+  retires one per cycle from the cycle after its load. A job is loaded when
+  its word leaves the occupancy builder, and a word leaves only when a tag of
+  a later pulse is placed. A bank therefore never drops while the words that
+  hold its channel leave the builder at least 8 x G2_DEPTH + 7 cycles apart.
+  While syncs arrive, a word leaves at most one sync interval after its pulse,
+  so hits of one channel at least 8 x G2_DEPTH + 7 cycles plus one sync
+  interval apart never drop. At depth 8 with a 76 MHz laser (13.16 ns) and
+  P = 4 that is 71 x 8.695 ns + 4 x 13.16 ns = 617 ns + 53 ns = 670 ns, or
+  one hit per 46.9 + 4 = 50.9 pulses (1,492 kHz). At P = 64 the sync interval
+  is 842 ns and the bound 1.46 us (110.9 pulses, 685 kHz). The rate
   for random hits comes from the reference model and is quoted in *Galah-COR
   ports and registers*, section "Lossless rate and drop bias".
 - Drain time. After STOP the drain takes at most the time to close intake, plus
