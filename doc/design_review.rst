@@ -419,8 +419,8 @@ The figures marked (est.) are the reviewer's.
      - No fault. The front end's gates after the receiver's open only while
        the receiver's is open (P2), so the held sync waits through the run.
        No RTL change was needed.
-     - Extra bench ``bist_sync_tb`` at both levels (``+first_ns=-24`` and
-       ``+first_ns=-20``). It starts BIST over SPI with the write swept across
+     - Extra bench ``bist_sync_tb`` at both levels (``+first_ns=-8`` and
+       ``+first_ns=-4``). It starts BIST over SPI with the write swept across
        one core cycle, one trial in the cycle in which the output register
        loads the sync, and checks at the pins that the loop takes that sync
        exactly once (PHASE_ERROR, PERIOD, MISSED_SYNCS, lock). Passes on the

@@ -38,28 +38,59 @@ module tag_rx
   endfunction
 
   // FIFO RESETS
-  // Either domain's reset clears both pointer sets at once, so the FIFO is
-  // flushed whichever side is reset, and each side leaves reset on its own clock.
+  // Either domain's reset clears the write side at once and raises a flush
+  // request on the core side. The read side takes the request through a
+  // synchronizer and clears itself on core edges, so the loop and the counters
+  // never see it change between two edges. The write side's pointers pass two
+  // registers more than the request, so their jump back to zero always lands
+  // inside the flush.
   logic fifo_rst_n_async;
+  logic flush_request_n;
+  logic read_running;
+  logic flush;
+  logic read_clean;
   logic write_rst_n;
-  logic read_rst_n;
 
   assign fifo_rst_n_async = tag_rst_n & core_rst_n;
-
-  reset_sync u_write_reset (
-    .clk(tag_clk),
-    .rst_n_async(fifo_rst_n_async),
-    .test_mode(test_mode),
-    .test_rst_n(test_rst_n),
-    .rst_n(write_rst_n)
-  );
 
   reset_sync u_read_reset (
     .clk(core_clk),
     .rst_n_async(fifo_rst_n_async),
     .test_mode(test_mode),
     .test_rst_n(test_rst_n),
-    .rst_n(read_rst_n)
+    .rst_n(flush_request_n)
+  );
+
+  sync_bits u_flush_sync (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .d(flush_request_n),
+    .q(read_running)
+  );
+
+  assign flush = !read_running;
+
+  // The read side's clock stops during a memory test, and a tag reset that
+  // meets it there is flushed only once the clock runs again. Until the read
+  // side has flushed after a tag reset, the write side is therefore held in
+  // reset, so that it never starts again from zero against a stale read
+  // pointer. With the clock running the flush is long done when a tag reset
+  // ends, and the flag sets on the next core edge, ahead of the tag edge at
+  // which the write side would leave reset.
+  always_ff @(posedge core_clk or negedge tag_rst_n) begin
+    if (!tag_rst_n) begin
+      read_clean <= 1'b0;
+    end else if (flush) begin
+      read_clean <= 1'b1;
+    end
+  end
+
+  reset_sync u_write_reset (
+    .clk(tag_clk),
+    .rst_n_async(fifo_rst_n_async && read_clean),
+    .test_mode(test_mode),
+    .test_rst_n(test_rst_n),
+    .rst_n(write_rst_n)
   );
 
   // CAPTURE
@@ -151,6 +182,8 @@ module tag_rx
 
   // READ POINTER
   logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_gray_synced;
+  logic [POINTER_BITS-1:0] write_gray_held;
   logic [POINTER_BITS-1:0] write_gray_read_side;
   logic                    fifo_empty;
   logic                    read_enable;
@@ -161,26 +194,42 @@ module tag_rx
     .WIDTH(POINTER_BITS)
   ) u_write_gray_sync (
     .clk(core_clk),
-    .rst_n(read_rst_n),
+    .rst_n(core_rst_n),
     .d(write_gray),
-    .q(write_gray_read_side)
+    .q(write_gray_synced)
   );
 
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_gray_held <= '0;
+      write_gray_read_side <= '0;
+    end else if (flush) begin
+      write_gray_held <= '0;
+      write_gray_read_side <= '0;
+    end else begin
+      write_gray_held <= write_gray_synced;
+      write_gray_read_side <= write_gray_held;
+    end
+  end
+
   assign fifo_empty = read_gray == write_gray_read_side;
-  assign read_enable = !fifo_empty;
+  assign read_enable = !fifo_empty && !flush;
   assign read_entry = storage[read_pointer[3:0]];
 
-  // The read pointer and the output register's tag clock only for a read.
-  // The synchronizers and the valid bit clock in every cycle.
+  // The read pointer and the output register's tag clock only for a read or
+  // a flush. The synchronizers and the valid bit clock in every cycle.
   clock_gate u_output_gate (
     .clk(core_clk),
-    .enable(read_enable),
+    .enable(read_enable || flush),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );
 
-  always_ff @(posedge output_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge output_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+    end else if (flush) begin
       read_pointer <= '0;
       read_gray <= '0;
     end else begin
@@ -196,16 +245,19 @@ module tag_rx
   assign entry_is_tag = read_entry[31:28] <= CHANNEL_SYNC;
   assign entry_is_invalid = !entry_is_tag;
 
-  always_ff @(posedge core_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       tag_valid <= 1'b0;
     end else begin
       tag_valid <= read_enable && entry_is_tag;
     end
   end
 
-  always_ff @(posedge output_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge output_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      tag_channel <= '0;
+      tag_time <= '0;
+    end else if (flush) begin
       tag_channel <= '0;
       tag_time <= '0;
     end else begin
@@ -235,8 +287,10 @@ module tag_rx
 
   assign fill_level = from_gray(write_gray_read_side) - read_pointer;
 
-  always_ff @(posedge status_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge status_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fill_level_q <= '0;
+    end else if (flush) begin
       fill_level_q <= '0;
     end else begin
       fill_level_q <= fill_level;
@@ -244,6 +298,8 @@ module tag_rx
   end
 
   // OVERFLOW ARRIVALS
+  logic [3:0] overflow_gray_synced;
+  logic [3:0] overflow_gray_held;
   logic [3:0] overflow_gray_core;
   logic [3:0] overflow_seen_binary;
   logic [3:0] overflow_new_binary;
@@ -253,20 +309,36 @@ module tag_rx
     .WIDTH(4)
   ) u_overflow_sync (
     .clk(core_clk),
-    .rst_n(read_rst_n),
+    .rst_n(core_rst_n),
     .d(overflow_gray),
-    .q(overflow_gray_core)
+    .q(overflow_gray_synced)
   );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      overflow_gray_held <= '0;
+      overflow_gray_core <= '0;
+    end else if (flush) begin
+      overflow_gray_held <= '0;
+      overflow_gray_core <= '0;
+    end else begin
+      overflow_gray_held <= overflow_gray_synced;
+      overflow_gray_core <= overflow_gray_held;
+    end
+  end
 
   assign overflow_new_binary[3] = overflow_gray_core[3];
   assign overflow_new_binary[2] = overflow_new_binary[3] ^ overflow_gray_core[2];
   assign overflow_new_binary[1] = overflow_new_binary[2] ^ overflow_gray_core[1];
   assign overflow_new_binary[0] = overflow_new_binary[1] ^ overflow_gray_core[0];
   assign overflow_step = overflow_new_binary - overflow_seen_binary;
-  assign status_enable = read_enable || fill_level_q != '0 || overflow_step != '0 || overflow_seen;
+  assign status_enable = read_enable || flush || fill_level_q != '0 || overflow_step != '0 || overflow_seen;
 
-  always_ff @(posedge status_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
+  always_ff @(posedge status_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      overflow_seen_binary <= '0;
+      overflow_seen <= 1'b0;
+    end else if (flush) begin
       overflow_seen_binary <= '0;
       overflow_seen <= 1'b0;
     end else begin
@@ -284,7 +356,7 @@ module tag_rx
   logic [32:0] overflow_sum;
 
   assign invalid_increment = read_enable && entry_is_invalid;
-  assign overflow_increment = overflow_step != '0;
+  assign overflow_increment = overflow_step != '0 && !flush;
   assign high_water_raise = fill_level_q > fifo_high_water;
   assign overflow_sum = {1'b0, overflow_count} + {29'b0, overflow_step};
 

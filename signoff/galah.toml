@@ -182,11 +182,13 @@ to_ns = "load_end_ns"
 
 # EXTRA BENCHES
 # The tag receiver's status group clocks only until it settles; this bench
-# reads the FIFO high-water mark across a START with the FIFO empty.
+# reads the FIFO high-water mark across a START with the FIFO empty. Its other
+# runs count beats across a soft tag reset in traffic, and across BIST runs
+# that stop the read side, with and without a soft tag reset inside.
 [[extra_bench]]
 top = "receiver_tb"
 files = ["tests/receiver_tb.sv"]
-plusargs = ["+test=status"]
+plusargs = ["+test=status", "+test=tag_reset", "+test=bist_flush"]
 
 # Design review case R1: BIST starts in the cycle in which the receiver's
 # output register loads a sync, and the loop must take that sync once. Each
@@ -194,7 +196,7 @@ plusargs = ["+test=status"]
 [[extra_bench]]
 top = "bist_sync_tb"
 files = ["tests/bist_sync_tb.sv"]
-plusargs = ["+first_ns=-24", "+first_ns=-20"]
+plusargs = ["+first_ns=-8", "+first_ns=-4"]
 
 # DECKS
 # The foundry runs the kit's whole deck, so the extra rules run in every

@@ -41,7 +41,7 @@ module bist_sync_tb;
   // The edge of the SPI write of BIST_START moves against the beat of sync 18
   // by a step of under one core cycle per trial. Runs differ in the first
   // offset, so that each puts the write at another point of the core cycle.
-  localparam real         SWEEP_FIRST_NS = -24.0;
+  localparam real         SWEEP_FIRST_NS = -8.0;
   localparam real         SWEEP_STEP_NS = 8.0;
   localparam int          SWEEP_TRIALS = 9;
 
