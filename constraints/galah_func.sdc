@@ -6,10 +6,8 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_in*]
 
-# The BIST run flag is low outside a memory test. It is held at the output
-# of its register in the sequencer, and the collars' BIST_EN registers are
-# left free.
-set_case_analysis 0 [get_pins *u_mbist_ctrl?bist_run?*/Q]
+# The BIST run flag is left free, so its rise at the start of a memory test
+# and its fall at the end are timed to every load, like any register.
 
 # The timer's search for clocks does not follow constants, so the deselected
 # test clock inputs of the three test clock muxes are cut as well.
@@ -21,9 +19,11 @@ create_clock -name tag_clk -period 10.0 [get_ports tag_clk]
 create_clock -name spi_sck -period 40.0 [get_ports spi_sck]
 
 # The frame armed flag is clocked by the fall of spi_cs_n, because spi_sck is
-# stopped between frames. This clock on its clock pin times it. The select pin
-# itself stays data against spi_sck.
-create_clock -name spi_select -period 40.0 [get_pins -of_objects [get_cells *u_spi_slave?armed*] -filter "is_register_clock == 1"]
+# stopped between frames, so the select pin is a clock as well as data against
+# spi_sck. The host lowers it at least one spi_sck period ahead of the first
+# rising edge of a frame. The waveform puts that fall at 40 ns, one period
+# before the rise of spi_sck at 80 ns.
+create_clock -name spi_select -period 40.0 -waveform {20.0 40.0} [get_ports spi_cs_n]
 
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -45,7 +45,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TAG PORT
-# Data is valid from 1.0 to 4.5 ns after each forwarded clock edge at the
+# Data changes between 1.0 and 4.5 ns after each forwarded clock edge at the
 # pins and is captured on the next rising edge.
 set_input_delay -clock tag_clk -max 4.5 [get_ports tag_data*]
 set_input_delay -clock tag_clk -min 1.0 [get_ports tag_data*]
@@ -58,13 +58,26 @@ set_input_delay -clock spi_sck -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 set_output_delay -clock spi_sck -max 16.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
-# The first status bit is driven from the fall of spi_cs_n, and the host
-# lowers the select at least one spi_sck period before the first rising edge,
-# on which it samples that bit. The select's input delay counts from an
-# spi_sck edge, so its path to spi_miso has two periods; the bench holds its
-# host to the lead with an assertion.
-set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
-set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
+# SELECT TO MISO
+# The first status bit is driven from the fall of spi_cs_n, through the MISO
+# enable and through the armed flag's clock and output. The host samples it on
+# the first rising edge of spi_sck, at least 40 ns after the fall, which leaves
+# 24 ns to MISO valid. Both paths start at the fall of the select clock and end
+# at the output delay of spi_miso, one period later, so the timer holds each to
+# those 24 ns. The bench holds its host to the 40 ns lead with an assertion.
+#
+# The rise of the select turns MISO off at the end of a frame, when the host no
+# longer samples it.
+set_false_path -rise_from [get_clocks spi_select] -to [get_ports spi_miso]
+
+# The select's input delay against spi_sck gives no edge on which the host
+# samples MISO, so the select's own path to the pin is timed from its clock.
+set_false_path -setup -from [get_clocks spi_sck] -through [get_pins u_pad_spi_cs_n/p2c] -to [get_ports spi_miso]
+
+# The select changes only while spi_sck is stopped, at least 40 ns before the
+# first rising edge of a frame and at least 10 ns after the last one, so no
+# spi_sck edge races it.
+set_false_path -hold -from [get_clocks spi_select] -to [get_clocks spi_sck]
 
 # RESET
 # rst_n is asynchronous to every clock. It clears the reset synchronizers and
@@ -91,24 +104,27 @@ set_false_path -hold -to [get_ports {lock irq}]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks tag_clk] -to [get_cells {*u_tag_rx?u_write_gray_sync?stage1* *u_tag_rx?u_overflow_sync?stage1*}]
 set_false_path -hold -from [get_clocks tag_clk] -to [get_cells {*u_tag_rx?u_write_gray_sync?stage1* *u_tag_rx?u_overflow_sync?stage1*}]
 
-# FIFO entries are written one tag clock before the write pointer moves and
-# are read only after the pointer has passed the synchronizer, so they are
-# stable when the core reads them. The bound keeps them ahead of the pointer.
+# A FIFO entry is written on the tag edge that moves the write pointer, and
+# the core reads it only after the pointer has passed its synchronizer and two
+# more registers, three core cycles at least. The bound keeps the entry ahead
+# of the pointer.
 set_max_delay 8.0 -ignore_clock_latency -from [get_cells *u_tag_rx?g_entry*entry_data*] -to [get_clocks core_clk]
 set_false_path -hold -from [get_cells *u_tag_rx?g_entry*entry_data*] -to [get_clocks core_clk]
 
-# A tag domain reset also clears the read side of the FIFO through its own
-# reset synchronizer on the core clock.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks tag_clk] -to [get_cells *u_tag_rx?u_read_reset?stage*]
-set_false_path -hold -from [get_clocks tag_clk] -to [get_cells *u_tag_rx?u_read_reset?stage*]
+# A tag domain reset raises the flush request of the FIFO read side through
+# its own reset synchronizer on the core clock, and clears the read side's
+# flushed flag, which only a flush sets again.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks tag_clk] -to [get_cells {*u_tag_rx?u_read_reset?stage* *u_tag_rx?read_clean*}]
+set_false_path -hold -from [get_clocks tag_clk] -to [get_cells {*u_tag_rx?u_read_reset?stage* *u_tag_rx?read_clean*}]
 
 # CORE TO TAG CROSSINGS
 # The FIFO read pointer crosses in Gray code into a two-flop synchronizer.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells *u_tag_rx?u_read_gray_sync?stage1*]
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells *u_tag_rx?u_read_gray_sync?stage1*]
 
-# The core reset and the soft reset commands assert the tag domain resets
-# asynchronously. Their release passes the synchronizers on the tag clock.
+# The core reset, the soft reset commands and the FIFO read side's flushed
+# flag assert the tag domain resets asynchronously. Their release
+# passes the synchronizers on the tag clock.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {*u_tag_reset_sync?stage* *u_tag_rx?u_write_reset?stage*}]
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells {*u_tag_reset_sync?stage* *u_tag_rx?u_write_reset?stage*}]
 
@@ -126,13 +142,9 @@ set_false_path -hold -from [get_cells *u_spi_slave?request_*] -to [get_clocks co
 # SELECT TO SPI CROSSING
 # The armed flag rises as spi_cs_n falls, ahead of the first spi_sck edge of
 # the frame, and falls only with rst_n, which resets the frame logic directly.
-set_max_delay 8.0 -ignore_clock_latency -from [get_cells *u_spi_slave?armed*] -to [get_clocks spi_sck]
-set_false_path -hold -from [get_cells *u_spi_slave?armed*] -to [get_clocks spi_sck]
-
-# The flag turns the MISO driver on only together with the fall of the select,
-# and off only together with rst_n, so it never starts a change at the pin
-# itself; the select's own path to the pin is timed.
-set_false_path -from [get_cells *u_spi_slave?armed*] -to [get_ports spi_miso]
+# Its path to spi_miso is timed from the select clock above.
+set_max_delay 8.0 -ignore_clock_latency -from [get_cells *u_spi_slave?armed*] -to [all_registers -clock spi_sck]
+set_false_path -hold -from [get_cells *u_spi_slave?armed*] -to [all_registers -clock spi_sck]
 
 # CORE TO SPI CROSSINGS
 # The acknowledge toggle and the five live status bits enter two-flop

@@ -124,8 +124,8 @@ reason = "the rst_n pad is asynchronous and released through one synchronizer pe
 
 [[crossing]]
 scheme = "reset"
-from = ["*u_clock_reset.u_receiver_reset_sync.stage2", "*u_clock_reset.u_tag_reset_sync.stage2", "*u_regs.soft_tag_reset"]
-reason = "a reset of either domain, and the soft tag reset, assert the FIFO and tag domain resets asynchronously and are released through their synchronizers"
+from = ["*u_clock_reset.u_receiver_reset_sync.stage2", "*u_clock_reset.u_tag_reset_sync.stage2", "*u_regs.soft_tag_reset", "*u_tag_rx.u_read_reset.stage2", "*u_tag_rx.read_clean*"]
+reason = "a reset of either domain, and the soft tag reset, assert the FIFO's write side reset and the read side's flush request asynchronously, and the read side holds the write side in reset until it has flushed; each is released through its synchronizer"
 
 [[crossing]]
 scheme = "other"
@@ -161,8 +161,8 @@ reason = "read data is held from the acknowledge toggle until the next request; 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_regs.core_ready*", "*u_regs.drained*", "*u_regs.lock$*", "*u_regs.irq$*"]
-reason = "live status bits sampled into the SPI status byte; the BIST busy bit is the BIST run flag, held by case analysis in both modes"
+from = ["*u_regs.core_ready*", "*u_regs.drained*", "*u_regs.lock$*", "*u_regs.irq$*", "*u_mbist_ctrl.bist_run*"]
+reason = "live status bits sampled into the SPI status byte; the BIST busy bit is the BIST run flag"
 
 # STRUCTURE
 # SCAN
