@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set halo [ord::microns_to_dbu 20]
 
-set open {Metal2 0.1 Metal4 0.0}
+set open {Metal2 0.0 Metal4 0.0}
 set usual {Metal2 0.65 Metal4 0.15}
 dict for {layer share} $open {
   set_global_routing_layer_adjustment $layer $share
