@@ -11,7 +11,7 @@ include tools/checks_sim.mk
 include scripts/test_power.mk
 include tools/handoff.mk
 
-.PHONY: packages ci bench model-test netlist-lint check-placed check-placed-cases placed-timing early signoff help
+.PHONY: packages ci bench model-test netlist-lint receiver-resets-placed check-placed check-placed-cases placed-timing early signoff help
 
 help:
 	@echo "make ci          continuous-integration checks (the README's test command)"
@@ -84,6 +84,10 @@ netlist-lint: $(FLOW_RESULTS)/3_5_place_dp.odb
 	  echo "MISSED: netlist-lint passed a wire named after the instance u_pad_core_clk"; exit 1; \
 	else echo "as expected: netlist-lint fails a wire named after an instance"; fi
 
+# RECEIVER RESETS ON THE PLACED NETLIST
+receiver-resets-placed: $(FLOW_RESULTS)/3_5_place_dp.odb
+	@$(MAKE) --no-print-directory receiver-resets CHECKS_STAGE=3_place
+
 # Placed timing of the functional and BIST modes at the slow corner, with the
 # committed constraints of each mode read on the placed layout as sign-off
 # reads them; the flow's own report resolves the constraints before scan.
@@ -123,4 +127,4 @@ packages:
 handoff: packages
 
 # CONTINUOUS INTEGRATION
-ci: bench model-test place check-placed check-placed-cases netlist-lint equivalence early check-floorplan check-floorplan-cases
+ci: bench model-test place check-placed check-placed-cases netlist-lint receiver-resets-placed equivalence early check-floorplan check-floorplan-cases

@@ -33,9 +33,9 @@ CHECKS_LIBERTY_fast := $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
   $(CHECKS_PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(foreach name,$(CHECKS_SRAM_NAMES),$(CHECKS_SRAM)/lib/$(name)_fast_1p32V_m55C.lib)
 
-.PHONY: checks gating-fraction utilization clock-skew timing-report signoff-timing power-ratios power-breakdown ir-maps feed-current checks-cases
+.PHONY: checks gating-fraction utilization clock-skew timing-report signoff-timing power-ratios power-breakdown ir-maps feed-current checks-cases receiver-resets
 
-checks: gating-fraction utilization clock-skew power-ratios ir-maps feed-current test-mode-power check-routed-layers check-spares
+checks: gating-fraction utilization clock-skew power-ratios ir-maps feed-current test-mode-power check-routed-layers check-spares receiver-resets
 
 # The routed-layer and spare-cell checks read the final layout of the same
 # results folder.
@@ -277,3 +277,23 @@ checks-cases:
 	  done; \
 	  echo "Check cases: $$((total - missed)) of $$total as expected"; \
 	  [ $$missed -eq 0 ]; }
+
+# RECEIVER RESETS
+# The receiver's core-clock registers are cleared asynchronously by the core
+# reset alone; a soft tag reset reaches them as a flush on core edges. A copy
+# whose tag valid flop is cleared from the flush request must fail.
+RECEIVER_DIR := $(CHECKS_DIR)/receiver_resets
+receiver_resets = CHECKS_NETLIST=$(1) CHECKS_LIBERTY="$(CHECKS_LIBERTY_typ)" CHECKS_SDC=$(CHECKS_CONSTRAINTS)/galah_func.sdc \
+  sta -no_init -no_splash -threads 1 -exit scripts/receiver_resets.tcl
+
+receiver-resets:
+	@mkdir -p $(RECEIVER_DIR)
+	@$(call receiver_resets,$(CHECKS_NETLIST)) > $(RECEIVER_DIR)/$(CHECKS_STAGE).log 2>&1; status=$$?; \
+	  grep -v '^Warning' $(RECEIVER_DIR)/$(CHECKS_STAGE).log | tail -4; \
+	  grep -q '^PASS receiver-resets' $(RECEIVER_DIR)/$(CHECKS_STAGE).log && [ $$status -eq 0 ]
+	@python3 tests/cases/receiver/plant.py $(CHECKS_NETLIST) $(RECEIVER_DIR)/planted.v
+	@if $(call receiver_resets,$(RECEIVER_DIR)/planted.v) > $(RECEIVER_DIR)/planted.log 2>&1; then \
+	  echo "MISSED: receiver-resets passed a tag valid flop cleared from the flush request"; exit 1; \
+	elif grep -q 'tag_valid.* cleared from u_core.u_tag_rx.u_read_reset' $(RECEIVER_DIR)/planted.log; then \
+	  echo "as expected: receiver-resets fails a tag valid flop cleared from the flush request"; \
+	else echo "MISSED: receiver-resets failed the planted copy for another reason"; tail -3 $(RECEIVER_DIR)/planted.log; exit 1; fi
