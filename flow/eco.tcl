@@ -183,7 +183,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   puts "ECO round $round: wires of $touched more nets taken up"
 
   # Routing
-  global_route -end_incremental
+  global_route -end_incremental -congestion_iterations 150
   set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc_$round.rpt -verbose 1]
   append_env_var route_args OR_SEED -or_seed 1
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1

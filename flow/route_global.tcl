@@ -46,7 +46,13 @@ foreach net $signal_nets {
   $inst setDoNotTouch [lindex $held 0]
   $net setDoNotTouch [lindex $held 1]
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
+# The router's rounds against overflow end at 50 by default, and builds of
+# this layout have ended them with 20 to 70 tracks over capacity left in a few
+# gcells at the gap mouths of row T and along its pin edges. More rounds let
+# the signal nets settle around the clock routes, and the repairs' updates
+# below get the same.
+global_route -end_incremental -congestion_iterations 150 \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 
 # REPAIR ON THE GLOBAL ROUTES
 set_placement_padding -global \
@@ -57,14 +63,14 @@ estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental \
+global_route -end_incremental -congestion_iterations 150 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental \
+global_route -end_incremental -congestion_iterations 150 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 # ANTENNAS
