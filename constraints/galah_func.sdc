@@ -70,6 +70,10 @@ set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 # longer samples it.
 set_false_path -rise_from [get_clocks spi_select] -to [get_ports spi_miso]
 
+# The select's input delay against spi_sck gives no edge on which the host
+# samples MISO, so the select's own path to the pin is timed from its clock.
+set_false_path -setup -from [get_clocks spi_sck] -through [get_pins u_pad_spi_cs_n/p2c] -to [get_ports spi_miso]
+
 # The select falls only while spi_sck is stopped, at least 40 ns before the
 # first rising edge of a frame and at least 10 ns after it rose, which follows
 # the last edge of the frame before, so no spi_sck edge races the fall. Its

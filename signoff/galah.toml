@@ -116,6 +116,14 @@ to = ["*u_spi_slave.bit_index*", "*u_spi_slave.frame_read*", "*u_spi_slave.frame
 modes = ["func", "bist"]
 reason = "the SPI frame logic resets asynchronously with no release synchronizer, because spi_sck runs only inside frames; rst_n clears the frame-armed flag, so the frame leaves reset only at the next fall of spi_cs_n, ahead of the first spi_sck edge, and the select's recovery to that edge is timed within its 18 ns input budget (design review DR-2)"
 
+# The fall of spi_cs_n is a clock edge of its own (spi_select), which releases
+# the SPI frame logic one spi_sck period ahead of the frame's first edge.
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n"]
+modes = ["func", "bist"]
+reason = "the select releases the SPI frame reset as it falls and asserts it as it rises, both while spi_sck is stopped; the host lowers it at least 40 ns ahead of the first rising edge of spi_sck, and the release is timed as recovery from the select clock's fall one spi_sck period ahead of that edge, as well as within the select's 18 ns input budget"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -124,7 +132,7 @@ reason = "the rst_n pad is asynchronous and released through one synchronizer pe
 
 [[crossing]]
 scheme = "reset"
-from = ["*u_clock_reset.u_receiver_reset_sync.stage2", "*u_clock_reset.u_tag_reset_sync.stage2", "*u_regs.soft_tag_reset", "*u_tag_rx.u_read_reset.stage2", "*u_tag_rx.read_clean*"]
+from = ["*u_clock_reset.u_receiver_reset_sync.stage2", "*u_clock_reset.u_tag_reset_sync.stage2", "*u_regs.soft_tag_reset", "*u_tag_rx.read_clean*"]
 reason = "a reset of either domain, and the soft tag reset, assert the FIFO's write side reset and the read side's flush request asynchronously, and the read side holds the write side in reset until it has flushed; each is released through its synchronizer"
 
 [[crossing]]
