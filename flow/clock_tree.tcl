@@ -32,6 +32,23 @@ set ::clock_tree_built 1
 read_sdc -mode func $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 
+# OUTPUT PADS ON A CLOCK'S NETWORK
+# The fall of spi_cs_n is a clock at its pad, so the MISO enable gate behind
+# it counts as clock network, which repair leaves alone, and at its smallest
+# drive it fed the MISO pad with a 2.8 ns slew at the slow corner. An output
+# pad whose input carries a clock gets a buffer sized for the pad.
+set pad_buffers 0
+foreach pad [get_cells -quiet -filter "ref_name =~ sg13g2_IOPadOut*"] {
+  set pin [get_pins [get_full_name $pad]/c2p]
+  if {[llength [get_property $pin clocks]] == 0} {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $pin]] \
+    -buffer_name pad_buffer -net_name pad_drive
+  incr pad_buffers
+}
+puts "Output pads on a clock's network given a buffer: $pad_buffers"
+
 # The tree as built, before balancing and repair
 write_db $::env(RESULTS_DIR)/4_0_tree.odb
 source [file join [file dirname [info script]] clock_balance.tcl]

@@ -130,6 +130,15 @@ from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "the rst_n pad is asynchronous and released through one synchronizer per domain"
 
+# The FIFO read side's flushed flag takes the tag reset at its clear and holds
+# the FIFO write side's reset synchronizer while it is low. It is a flag and no
+# synchronizer stage, so this entry comes ahead of the reset scheme.
+[[crossing]]
+scheme = "other"
+from = ["*u_clock_reset.u_tag_reset_sync.stage2"]
+to = ["*u_tag_rx.read_clean*"]
+reason = "every tag domain reset clears the read side's flushed flag directly, and only a core edge of the read side's flush sets it again, which with the core clock running is the first edge after the clear has ended; the flag drives nothing but its own input and the asynchronous input of the FIFO write side's reset synchronizer, so a set that meets a core edge only delays the write side's release by a cycle, which the interface allows for"
+
 [[crossing]]
 scheme = "reset"
 from = ["*u_clock_reset.u_receiver_reset_sync.stage2", "*u_clock_reset.u_tag_reset_sync.stage2", "*u_regs.soft_tag_reset", "*u_tag_rx.read_clean*"]
