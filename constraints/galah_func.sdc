@@ -21,9 +21,10 @@ create_clock -name spi_sck -period 40.0 [get_ports spi_sck]
 # The frame armed flag is clocked by the fall of spi_cs_n, because spi_sck is
 # stopped between frames, so the select pin is a clock as well as data against
 # spi_sck. The host lowers it at least one spi_sck period ahead of the first
-# rising edge of a frame. The waveform puts that fall at 40 ns, one period
-# before the rise of spi_sck at 80 ns.
-create_clock -name spi_select -period 40.0 -waveform {20.0 40.0} [get_ports spi_cs_n]
+# rising edge of a frame. The select's period of two spi_sck periods puts its
+# fall at 80 ns and its rise at 40 ns, each one spi_sck period before a rise of
+# spi_sck, so both are timed against the next spi_sck edge 40 ns later.
+create_clock -name spi_select -period 80.0 -waveform {40.0 80.0} [get_ports spi_cs_n]
 
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -63,12 +64,9 @@ set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 # enable and through the armed flag's clock and output. The host samples it on
 # the first rising edge of spi_sck, at least 40 ns after the fall, which leaves
 # 24 ns to MISO valid. Both paths start at the fall of the select clock and end
-# at the output delay of spi_miso, one period later, so the timer holds each to
-# those 24 ns. The bench holds its host to the 40 ns lead with an assertion.
-#
-# The rise of the select turns MISO off at the end of a frame, when the host no
-# longer samples it.
-set_false_path -rise_from [get_clocks spi_select] -to [get_ports spi_miso]
+# at the output delay of spi_miso, one spi_sck period later, so the timer holds
+# each to those 24 ns. The bench holds its host to the 40 ns lead with an
+# assertion. The rise of the select, which turns MISO off, is held to the same.
 
 # The select's input delay against spi_sck gives no edge on which the host
 # samples MISO, so the select's own path to the pin is timed from its clock.

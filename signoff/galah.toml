@@ -66,10 +66,12 @@ sdc = ["constraints/galah_bist.sdc"]
 
 # CLOCKS
 # The SPI frame armed flag is clocked by the fall of spi_cs_n, once a frame.
+# The select clock's period is two spi_sck periods, so that each of its edges
+# comes one spi_sck period ahead of a rising edge of spi_sck.
 [[timing.clock]]
 name = "spi_select"
 modes = ["func", "bist"]
-period_ns = 40.0
+period_ns = 80.0
 uncertainty_ns = [0.05, 0.25]
 
 # PORTS
