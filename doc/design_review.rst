@@ -889,3 +889,83 @@ drop analysis of release 1.4 (33.5 mA a rail at 40.3 mW). Figures marked
      - none
      - Seven ties of each cluster drive eight inputs and one drives six.
      - The sign-off command's electrical check.
+
+Review of the timing checks and the receiver's flush (release 1.6)
+------------------------------------------------------------------
+
+Release 1.6 times the fall of ``spi_cs_n`` as a clock so that both paths to
+MISO meet the 24 ns of the interface, leaves the BIST run flag free in
+functional mode, and has a soft tag reset flush the FIFO read side on core
+edges instead of clearing it between them (specification, sections "Tag
+receiver" and "Clocks, resets and modes"). One reviewer with the requirements
+and the changed specification and interface worked cases through it. The
+first two cases were found against a hold that depended on the read side's
+pointers, and the table gives the fault that each case showed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The specification clocked the read pointer only while the synchronized
+       write pointer differed from it. A flush of an empty FIFO at pointer 9
+       after a BIST run would then leave the read pointer at 9 against a write
+       side that starts again at 0, and the read side would take 23 stale
+       entries.
+     - high (text)
+     - The RTL already opens the read pointer's gate during a flush. The
+       specification says so.
+     - ``receiver_tb`` run ``bist_flush`` (a flush after a run at a read
+       pointer of 16).
+   * - R2
+     - The write side was held during a BIST run only while the read side
+       held a pointer other than zero. With pointers at 0 and beats still in
+       the synchronizer stages when the run starts, a tag reset inside it let
+       the write side start again, and after the run the read side took a
+       new entry before its flush and again after it. With the stages counted
+       in, the hold could rise after the run while writes went on.
+     - high
+     - A flag that every tag domain reset clears and the first core edge of a
+       flush sets holds the write side in reset, whatever the pointers.
+       With the clock running it sets on the first core edge after the tag
+       domain leaves reset.
+     - Main bench run ``bist`` (a tag reset inside a run) and ``resets``
+       (first beats after ``rst_n`` and each soft reset), ``receiver_tb`` run
+       ``bist_flush``. The case with beats in the stages at the start of a run
+       is argued, not simulated.
+   * - R3
+     - The interface had a tag reset inside a BIST run hold the write side
+       until the run ended, and the first-access table still said four
+       ``tag_clk`` edges after the reset.
+     - medium
+     - A first-access row for a tag reset that meets a BIST run.
+     - Text. ``receiver_tb`` run ``bist_flush`` checks that no beat of the
+       run after the reset is counted.
+   * - R4
+     - The tag port section said a beat is taken when the tag domain is out
+       of reset, while the FIFO write side, which holds the capture register,
+       leaves reset two edges later.
+     - low
+     - The section names the write side, and the first-access row names the
+       capture edge of the first beat and the edges that metastability or the
+       flushed flag add.
+     - Main bench run ``resets``.
+   * - R5
+     - The select-to-MISO budget gave no figure, and the specification's
+       clock table did not list the select's clock.
+     - low
+     - The clock table lists ``spi_select`` with its waveform, and the budget
+       row gives the slack of run ``release_1_6``.
+     - The sign-off command's slack check.
+
+No fault was found for a soft tag reset outside a BIST run in any phase of a
+read, with the FIFO empty, part full, or with the write pointer at 0 or 31; for
+``rst_n``, the soft core reset and both soft resets in one write; for the
+minimum reset lengths and a ``tag_clk`` that stops through a reset; for
+overflow counting outside BIST runs; for the loop's latency, which counts from
+the FIFO's output; or for the BIST run flag left free in functional mode.

@@ -151,9 +151,10 @@ laser switched off between acquisitions, the loop takes the next sync as
 missed syncs or as a loss of the grid, depending on the gap modulo the wrap,
 and the host waits for LOCK before the next START.
 
-A beat is taken when the tag domain is out of reset at the edge that captures
-it. Beats captured while the tag domain or the core is in reset are lost
-without being counted.
+A beat is taken when the FIFO write side, which holds the capture register, is
+out of reset at the edge that captures it. Beats captured while the tag
+domain, the FIFO write side or the core is in reset are lost without being
+counted.
 
 SPI
 ---
@@ -174,9 +175,11 @@ stretched at any point of a frame.
 - The first status bit is driven from the fall of ``spi_cs_n``, before any
   edge, and the host samples it on the first rising edge. The host gives
   ``spi_cs_n`` a lead of at least 40 ns before that edge, which leaves 24 ns
-  from ``spi_cs_n`` to ``spi_miso`` valid. The 22 ns lead that the input budget
-  alone implies would leave 6 ns, of which the two pads take 5.4 ns at the slow
-  corner, and the first placement misses it by 0.6 ns (run first_placement).
+  from ``spi_cs_n`` to ``spi_miso`` valid. The fall reaches the pin two ways,
+  through the MISO enable and through the frame-armed flag, which the fall
+  clocks. The constraints hold both to the 24 ns, counted from the fall at the
+  ``spi_cs_n`` pin. The 22 ns lead that the input budget alone implies would
+  leave 6 ns, of which the two pads take 5.4 ns at the slow corner.
 - ``spi_miso`` is a push-pull output and is never released. It carries the
   frame's data while ``spi_cs_n`` is low in an armed frame, and is driven low
   while ``spi_cs_n`` is high, while ``rst_n`` is low, and in test mode. A frame
@@ -606,8 +609,11 @@ takes about 10,260 core cycles (89 us), during which BIST_BUSY is set and the
 front end is stopped. The FIFO keeps the first 16 beats that arrive during the
 run, and the front end takes them when it restarts. Later beats are lost, and
 the loop sees the run as a gap in the syncs and normally unlocks. A soft tag
-reset during a run clears both sides of the FIFO, so when the run ends the
-FIFO holds only beats that arrived after that reset ended. OVERFLOW_TAGS takes the
+reset during a run clears the FIFO's write side, which then stays in reset
+until the run has ended and the read side has flushed. Beats that arrive from
+that reset to the end of the run are lost without being counted, and at most
+two beats that the FIFO held when the run started still reach the front end
+after the run. OVERFLOW_TAGS takes the
 lost beats from a 4-bit Gray count when the front end restarts. Lost beats are
 counted modulo 16 per run, a soft tag reset during the run discards them, and
 FIFO_OVERFLOW follows the count. The host runs BIST with the converter
@@ -803,7 +809,12 @@ Resets
 Every reset asserts asynchronously and releases through a synchronizer on the
 second rising edge of its own clock. No clock needs to run while a reset is
 held, because every flop that holds state has an asynchronous reset, and every
-flop without one is qualified by a valid bit that has one.
+flop without one is qualified by a valid bit that has one. The FIFO read side
+under a soft tag reset is the exception. Its registers feed the loop and the
+counters, which keep running, so it takes the reset through a synchronizer as
+a flush and is cleared on ``core_clk`` edges. While the receiver's clock is
+stopped by a BIST run the flush waits, and the FIFO write side is held in
+reset until it has happened.
 
 .. list-table::
    :header-rows: 1
@@ -839,9 +850,14 @@ What the other domains see:
 - Soft core reset. ``lock`` and ``irq`` go low with the registers that drive
   them. The tag port loses beats, because the tag domain is reset with the
   core. The SPI slave keeps working, and its accesses are answered at once.
-- Soft tag reset. The core sees no tags for the length of the reset. The loop
-  counts the syncs it misses, or treats a gap of 16 sync intervals or more as a
-  loss of the grid and unlocks (LOCK_LOST). SPI is unaffected.
+- Soft tag reset. The FIFO read side is flushed on the third ``core_clk``
+  edge after the reset asserts the FIFO's reset synchronizer, or the fourth
+  when that meets metastability. Tags already in the FIFO can reach the core
+  before that edge, and the receiver's outputs (tag valid, channel, time, the
+  FIFO_OVERFLOW event) and its counters change only on ``core_clk`` edges.
+  The core then sees no tags until the write side leaves reset. The loop
+  counts the syncs it misses, or treats a gap of 16 sync intervals or more as
+  a loss of the grid and unlocks (LOCK_LOST). SPI is unaffected.
 - ``spi_cs_n`` high. The core is unaffected, and an access that the core has
   already been given completes.
 - ``rst_n``. Every domain is reset, and ``spi_miso`` is driven low.
@@ -869,7 +885,8 @@ Soft resets. A soft reset is a register in the handshake domain, which only
 ``rst_n`` clears, and it cannot cut itself short. It asserts the core or tag
 synchronizers asynchronously and needs no more than one core cycle to clear
 them, after which the FIFO write side is held until four ``tag_clk`` edges
-after the reset ends. Its 256 core cycles (2,226 ns, 222 ``tag_clk`` cycles)
+after the reset ends. The FIFO read side's flush follows three or four
+``core_clk`` edges after the tag reset starts. Its 256 core cycles (2,226 ns, 222 ``tag_clk`` cycles)
 are longer than needed so that a host can see CORE_READY low in the status byte
 of its next frame.
 
@@ -891,7 +908,8 @@ First access after each reset
      - The core leaves reset on the second ``core_clk`` edge after ``rst_n``
        rises, at most 26 ns later with one edge lost to metastability. The tag
        domain waits for its own two edges and for the core, then the FIFO write
-       side takes two more. The first beat taken is therefore the one captured
+       side takes two more, once the read side's flush flag is set on the first
+       ``core_clk`` edge after the tag domain leaves reset. The first beat taken is therefore the one captured
        on the fifth ``tag_clk`` edge after ``rst_n`` rises, or up to two edges
        later when a release meets metastability (at most 70 ns). A frame during
        which ``rst_n`` was low while ``spi_cs_n`` was low is ignored to its
@@ -908,9 +926,20 @@ First access after each reset
    * - soft tag reset
      - Beats are lost from the start of the reset until the FIFO write side
        leaves reset, four ``tag_clk`` edges after its end (the tag domain's
-       synchronizer, then the write side's own), then they are taken again. The
-       core keeps running, and the loop sees the gap as missed syncs, or as a
-       loss of the grid if it covers 16 sync intervals or more.
+       synchronizer, then the write side's own), and the first beat taken is
+       the one captured on the next edge. The write side also waits for the
+       read side's flush flag, which is set on the first ``core_clk`` edge
+       after the tag domain leaves reset, and a release that meets
+       metastability or that flag adds up to two edges. The core keeps running,
+       and the loop sees the gap as missed syncs, or as a loss of the grid if
+       it covers 16 sync intervals or more.
+   * - soft tag reset during a BIST run
+     - The FIFO write side stays in reset until the run has ended and the read
+       side has flushed, on the third ``core_clk`` edge after the run (the
+       fourth with metastability). It then leaves reset on the second
+       ``tag_clk`` edge after that flush, and the next edge captures the first
+       beat taken. Beats from the reset to then are lost without being
+       counted.
    * - ``spi_cs_n`` high
      - The next fall of ``spi_cs_n`` starts a new frame with the status byte.
        A write whose last bit came on the edge before ``spi_cs_n`` rose is
