@@ -74,10 +74,154 @@ source [file join $project_dir flow clock_check.tcl]
 
 # CLOCK NETS
 # The clock nets were routed ahead of the signal nets, each its shortest way,
-# so the tree keeps its balance through routing. The flow stops here where
-# the spread after detailed routing is over the bound. The repair changes
-# data paths only: every cell and net of the clock tree is held while it runs.
-clock_spread_check "detailed routing"
+# so the tree keeps its balance through routing. The repair changes data
+# paths only: every cell and net of the clock tree is held while it runs.
+set spread_after_routing [clock_spread_worst "detailed routing"]
+
+# LATE BRANCHES
+# The tree stage balances on placement estimates, and routing made most
+# branches faster than those, but not the ones whose delay is mostly the
+# balancing chain's cells: in one build the BIST sequencer's branch, behind
+# 0.77 ns of chain, came 0.333 ns after the earliest sink at the slow corner.
+# Where the spread is over the bound, the tree cell that covers the most of
+# the latest sinks, and has none within 0.1 ns of the earliest behind it, is
+# changed one step at a time on fresh timing: a chain's delay cell for the
+# next smaller delay, a tree buffer or inverter for the next larger drive. A
+# step stays only if the spread shrinks, and the steps end when it is within
+# the bound less a margin. The ECO round below places and routes the changed
+# cells again.
+set ::trim_margin_ns 0.010
+set ::trim_steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+set ::trim_sizes {1 2 4 8 16}
+
+# The next step of a tree cell, or nothing
+proc trim_next {inst} {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {[string match clock_balance* $name]} {
+    set index [lsearch -exact $::trim_steps $master]
+    if {$index >= 0 && $index < [llength $::trim_steps] - 1} {
+      return [lindex $::trim_steps [expr {$index + 1}]]
+    }
+  }
+  if {[string match clkbuf_* $name] && [regexp {^(sg13g2_(?:inv|buf))_(\d+)$} $master -> kind size]} {
+    set index [lsearch -exact $::trim_sizes $size]
+    if {$index >= 0 && $index < [llength $::trim_sizes] - 1} {
+      return ${kind}_[lindex $::trim_sizes [expr {$index + 1}]]
+    }
+  }
+  return ""
+}
+
+# Clock sinks behind an output pin, through buffers, inverters, delay cells
+# and clock gates, as names without escapes
+proc trim_sinks_below {iterm} {
+  set sinks {}
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    set pass [expr {![$master isBlock] && (![$master isSequential] || [string match *lgcp* [$master getName]])}]
+    if {!$pass} {
+      lappend sinks [string map {\\ {}} "[$inst getName]/[[$load getMTerm] getName]"]
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal]} {
+        lappend sinks {*}[trim_sinks_below $out]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc trim_arrivals {clock} {
+  set arrivals [dict create]
+  foreach pin [clock_sink_pins $clock] {
+    set cell [[$pin instance] liberty_cell]
+    if {$cell eq "NULL"} continue
+    if {![get_property $pin is_register_clock] && ![string match RM_* [$cell name]]} continue
+    dict set arrivals [string map {\\ {}} [get_full_name $pin]] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc trim_spread {arrivals} {
+  set values [dict values $arrivals]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+proc trim_late_branches {clock} {
+  set block [ord::get_db_block]
+  set swapped 0
+  set tried {}
+  for {set step 0} {$step < 30} {incr step} {
+    set arrivals [trim_arrivals $clock]
+    set spread [trim_spread $arrivals]
+    if {$spread <= $::clock_spread_bound_ns - $::trim_margin_ns} {
+      break
+    }
+    set low [tcl::mathfunc::min {*}[dict values $arrivals]]
+    set high [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set latest [dict keys [dict filter $arrivals script {pin arrival} {expr {$arrival > $high - 0.005}}]]
+    set best ""
+    set best_latest 0
+    set best_sinks 0
+    foreach inst [$block getInsts] {
+      if {[$inst getName] in $tried || [trim_next $inst] eq ""} continue
+      set sinks {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set sinks [lsort -unique [trim_sinks_below $iterm]]
+        }
+      }
+      if {[llength $sinks] == 0} continue
+
+      # Every sink behind the cell keeps clear of the earliest, and the cell
+      # covers as many of the latest as it can, with as few others as it can
+      set clear 1
+      set covered 0
+      foreach sink $sinks {
+        if {![dict exists $arrivals $sink] || [dict get $arrivals $sink] < $low + 0.100} {
+          set clear 0
+          break
+        }
+        if {$sink in $latest} {
+          incr covered
+        }
+      }
+      if {!$clear || $covered == 0} continue
+      if {$covered > $best_latest || ($covered == $best_latest && [llength $sinks] < $best_sinks)} {
+        set best $inst
+        set best_latest $covered
+        set best_sinks [llength $sinks]
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+
+    # One step, kept only if the spread shrinks
+    set name [$best getName]
+    set from [[$best getMaster] getName]
+    set to [trim_next $best]
+    replace_cell $name $to
+    set after [trim_spread [trim_arrivals $clock]]
+    if {$after < $spread - 0.001} {
+      puts [format "Clock trim %s: %s from %s to %s, %d of the latest sinks among %d behind it, spread %.3f to %.3f ns" \
+        $clock $name $from $to $best_latest $best_sinks $spread $after]
+      incr swapped
+    } else {
+      replace_cell $name $from
+      lappend tried $name
+    }
+  }
+  return $swapped
+}
 
 proc hold_clock_tree {hold} {
   if {!$hold} {
@@ -126,6 +270,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set pins_before [dict create]
   foreach net [$block getNets] {
     dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  }
+
+  # Late clock branches, in the first round only
+  if {$round == 1 && $spread_after_routing > $::clock_spread_bound_ns} {
+    foreach clock $::clock_spread_clocks {
+      trim_late_branches $clock
+    }
   }
 
   # Repair
