@@ -102,7 +102,7 @@ ROUTE_SETTINGS := flow/route.mk
 
 $(eval $(call flow_stage,4_1_cts,$(FLOW_RESULTS)/3_5_place_dp.odb,$(ROUTE_SETTINGS) flow/clock_root.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_check.tcl flow/modes.tcl $(FLOW_MODE_SDCS),do-4_1_cts do-4_cts 'CTS_ARGS=$$(CTS_OPTIONS)',$(CTS_OPTIONS)))
 $(eval $(call flow_stage,5_1_grt,$(FLOW_RESULTS)/4_1_cts.odb,$(ROUTE_SETTINGS) flow/fastroute.tcl flow/row_capacity.tcl flow/route_global.tcl,RUN_SCRIPT=$(abspath flow/route_global.tcl) RUN_LOG_NAME_STEM=5_1_grt run))
-$(eval $(call flow_stage,5_2_route,$(FLOW_RESULTS)/5_1_grt.odb,$(ROUTE_SETTINGS) flow/route_check.tcl flow/clock_check.tcl,do-5_2_route))
+$(eval $(call flow_stage,5_2_route,$(FLOW_RESULTS)/5_1_grt.odb,$(ROUTE_SETTINGS) flow/route_first.tcl flow/route_check.tcl flow/clock_check.tcl,do-5_2_route PRE_DETAIL_ROUTE_TCL=$(abspath flow/route_first.tcl)))
 $(eval $(call flow_stage,5_3_fillcell,$(FLOW_RESULTS)/5_2_route.odb,$(ROUTE_SETTINGS),do-5_3_fillcell do-5_route do-5_route.sdc))
 
 # ECO
