@@ -152,12 +152,39 @@ written, and the read side counts channels 9 to 14 as invalid and drops them.
 The read side takes one entry per cycle and never stalls. Only its
 synchronizer stages and the output valid bit clock in every cycle. The read
 pointer and the output register's tag clock only while the synchronized write
-pointer differs from the read pointer. The entry storage stays on the tag
+pointer differs from the read pointer, and during a flush. The entry storage stays on the tag
 clock, and each entry is written through its own clock gate. With 115 MHz against
 100 MHz the FIFO cannot fill in normal operation. A high-water mark and an
 overflow counter are kept all the same. Overflow events are counted in a 4-bit
 Gray code on the write side and summed in the core domain, which keeps the
 32-bit count out of the crossing.
+
+A reset of either domain clears the FIFO's write side at once. The read side
+feeds the loop, the resampler and three counters that a soft tag reset leaves
+running, so it must not change between two core edges. It takes the same
+reset as a flush request through a reset synchronizer and a two-flop
+synchronizer, and clears its read pointer, output register, fill level and
+overflow count on the core edges of the flush. The write pointer and the
+overflow count pass their two-flop synchronizers and then two more registers,
+which the flush also clears. Their jump back to zero is caused by the same
+reset, later, so it reaches the read logic at least one core cycle after the
+flush has started, even when the flush request is resolved an edge late. A
+core reset clears the read side at once, with the rest of the core.
+
+During a BIST run the receiver's clock is stopped, and a soft tag reset then
+finds a read side that cannot flush. The write side would start again from
+zero against the stale read pointer, which reads as a full FIFO, and the read
+side would later take new entries at old positions. A flag on the core clock
+therefore records that the read side has flushed: every tag domain reset
+clears it, the first core edge of a flush sets it, and while it is clear the
+write side stays in reset. With the clock running the flush is done long
+before a tag reset ends, and the flag sets on the first core edge after the
+tag domain leaves reset, within the two ``tag_clk`` edges that the write side
+takes to leave reset in any case. After a tag reset inside a BIST run the write
+side stays in reset until the run has ended and the read side has flushed.
+Before that flush the read side can take at most two entries that its
+synchronizer stages already showed when the clock stopped, beats taken before
+the reset.
 
 Timestamps wrap at 2^28 ps (268.4 us). Time differences are taken modulo
 the wrap, and the interval between syncs must therefore stay under half of it
@@ -408,8 +435,8 @@ Pipeline
      - 1 tag_clk
      - write pointer in Gray code
    * - write pointer to read side
-     - 2 core_clk
-     - two-flop synchronizer
+     - 4 core_clk
+     - two-flop synchronizer and two registers that the flush clears
    * - FIFO read to tag output
      - 1 core_clk
      - one tag per cycle, invalid channels counted here
@@ -499,12 +526,24 @@ Clocks, resets and modes
      - pad ``spi_sck``, east edge
      - 40.0 ns or slower, stopped between frames
      - SPI frame logic
+   * - ``spi_select``
+     - pad ``spi_cs_n``, its fall
+     - 80.0 ns, each edge 40 ns ahead of an ``spi_sck`` rise
+     - the frame-armed flag, and the first status bit on MISO
    * - ``scan_clk``
      - pad ``core_clk`` in test mode
      - 40.0 ns
      - every flop, for scan shift
 
-The three functional clocks are asynchronous to each other. The crossings are:
+The three functional clocks are asynchronous to each other. ``spi_select`` is
+the fall of the SPI select, which the host gives at least one ``spi_sck``
+period ahead of the first rising edge of a frame, so the constraints give it
+a period of two ``spi_sck`` periods with each edge one period ahead of an
+``spi_sck`` rise, and time the paths from it to MISO and to the frame reset
+against that rise. The MISO enable gate then lies on
+that clock's network, which the layout's repair does not size, so the clock
+tree stage puts a buffer sized for the pad in front of the MISO pad. The
+crossings are:
 
 - the FIFO's Gray pointers both ways, its Gray overflow count, and the FIFO
   entries, which are read only after the write pointer has passed its
@@ -512,8 +551,9 @@ The three functional clocks are asynchronous to each other. The crossings are:
 - the SPI request and acknowledge toggles, with the held command, address and
   write data one way and the held read data the other,
 - the five status bits into the SPI domain,
-- the releases of the domain resets, and the frame-armed flag, which the fall
-  of ``spi_cs_n`` clocks.
+- the releases of the domain resets, the FIFO read side's hold on the write
+  side's reset, and the frame-armed flag, which the fall of ``spi_cs_n``
+  clocks.
 
 Each crossing is bounded by a ``set_max_delay`` of 8 ns, less than one period
 of the fastest clock, with hold left unchecked.
@@ -536,9 +576,10 @@ asynchronously and released on the second rising edge of the domain's clock.
      - core half of the SPI handshake, REQ_IN_RESET, soft-reset generator
    * - FIFO read side
      - ``rst_n``, either soft reset
-     - read pointer, pointer synchronizers, tag output register
+     - read pointer, pointer synchronizers, tag output register; on a soft tag
+       reset alone as a flush on ``core_clk`` edges (section "Tag receiver")
    * - tag domain
-     - ``rst_n``, either soft reset
+     - ``rst_n``, either soft reset, the FIFO read side's hold
      - capture channel field, write pointer, overflow Gray count
    * - SPI request side
      - ``rst_n``
@@ -559,7 +600,7 @@ are given in *Galah-COR ports and registers*, section "Resets".
      - held by case analysis
    * - ``func``
      - core_clk, tag_clk, spi_sck
-     - test_mode = 0, scan_en = 0, BIST run flag = 0
+     - test_mode = 0, scan_en = 0
    * - ``shift``
      - scan_clk
      - test_mode = 1, scan_en = 1
@@ -570,7 +611,11 @@ are given in *Galah-COR ports and registers*, section "Resets".
 In test mode the clock muxes put ``core_clk`` (as scan_clk) on all three
 domains, ``rst_n`` drives the internal resets directly, the clock gates open on
 ``scan_en``, and the port clocks of the macros stay stopped. The collars'
-BIST_EN registers stay timed in all three modes.
+BIST_EN registers stay timed in all three modes. The BIST run flag is left
+free in ``func``, so its rise at the start of a run and its fall at the end
+are timed to every load: the collars' clock gates on both arms of the L, the
+register file's clock enables and the status bits. ``bist`` holds it at 1 so
+that the March paths are timed with every collar's gate open.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -1187,6 +1232,13 @@ Ports
        0.3 ns, clock to output 0.5 ns, wire 0.2 ns, push-pull pad into 10 pF
        4.4 to 4.6 ns, derated
      - about 17 ns (est.)
+   * - select to MISO
+     - the host lowers ``spi_cs_n`` 40 ns ahead of the first rising edge and
+       samples the first status bit on it, so 24 ns from the fall at the pin,
+       both through the MISO enable and through the frame-armed flag's clock
+       and output
+     - 8.43 ns through the frame-armed flag at the slow corner, 15.32 ns of
+       slack (run ``release_1_6``)
    * - ``lock`` and ``irq``
      - levels that the host samples asynchronously, so no clock edge times
        them: each register drives its pad with no logic between, bounded at
