@@ -85,9 +85,11 @@ module tag_rx
     end
   end
 
+  // In test mode the flag is masked: it sits in a scan chain, and shifted
+  // data would otherwise clear the write side's synchronizer mid-shift.
   reset_sync u_write_reset (
     .clk(tag_clk),
-    .rst_n_async(fifo_rst_n_async && read_clean),
+    .rst_n_async(fifo_rst_n_async && (read_clean || test_mode)),
     .test_mode(test_mode),
     .test_rst_n(test_rst_n),
     .rst_n(write_rst_n)
