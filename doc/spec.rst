@@ -177,7 +177,8 @@ zero against the stale read pointer, which reads as a full FIFO, and the read
 side would later take new entries at old positions. A flag on the core clock
 therefore records that the read side has flushed: every tag domain reset
 clears it, the first core edge of a flush sets it, and while it is clear the
-write side stays in reset. With the clock running the flush is done long
+write side stays in reset. In test mode the flag is masked, as the soft
+resets are, since it sits in a scan chain. With the clock running the flush is done long
 before a tag reset ends, and the flag sets on the first core edge after the
 tag domain leaves reset, within the two ``tag_clk`` edges that the write side
 takes to leave reset in any case. After a tag reset inside a BIST run the write
