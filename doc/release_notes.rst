@@ -1,6 +1,50 @@
 Galah-COR release notes
 =======================
 
+Release 1.6
+-----------
+
+Release 1.6 holds three timing checks to the rules that the documents give and
+is signed off: ``SIGNOFF PASS galah: 29 passed`` with the kit's whole DRC
+deck, and every one of our checks passed on the same layout (run
+``release_1_6``, commit 818e5c7; record ``runs/release_1_6/record.rst``). The
+``--release`` bars were not run on this build. It is still revision 2 (ID 0x4741_4C02),
+with one RTL change in the tag receiver. Changes from 1.5 (commit efde549):
+
+- Select to MISO. The fall of ``spi_cs_n`` is a clock at its pad, one
+  ``spi_sck`` period ahead of the capturing edge, so both paths from it to
+  ``spi_miso``, through the MISO enable and through the frame-armed flag, are
+  held to the 24 ns of *Galah-COR ports and registers*, section "SPI". The
+  two-cycle multicycle path and the false path from the armed flag are gone.
+- BIST run flag. Functional mode no longer holds the flag by case analysis,
+  so its rise and fall are timed to the collars' clock gates, the register
+  file's enables and the status bits. BIST mode still holds it at 1.
+- Soft tag reset. The FIFO read side takes a soft tag reset through a
+  synchronizer and clears itself on core edges, so the loop and the counters
+  that the reset leaves never see it change between two edges. The write
+  pointer reaches the read logic two cycles later than before, and the write
+  side stays in reset until the read side has flushed, which matters only for
+  a tag reset during a BIST run. A new check holds the receiver's core-clock
+  registers to the core reset as their only asynchronous clear.
+- Layout flow: global routing gives the signal nets up to 150 rounds against
+  overflow after the clock nets, detailed routing takes the clock nets first,
+  the clock tree stage puts a buffer before the MISO pad (the one output pad
+  on a clock's network), and the ECO stage trims late clock branches on the
+  extracted layout where the spread after routing is over its bound.
+- Documents: the period sync's placement, the lossless bound on the words
+  leaving the occupancy builder, overflow counting in BIST runs, and fourteen
+  rules that were left open in *Galah-COR ports and registers* and the
+  specification.
+
+The targets and results of release 1.6 are in the README.
+
+Release 1.6 is built by ``make gds`` from its commit, and ``make signoff``
+rebuilds and judges it. The procedures of release 1.4's functional ECO
+(``flow/eco_cones.py``, ``flow/eco_functional.tcl``, ``flow/eco_repair.tcl``,
+``flow/eco_procs.tcl``) stay in the tree, outside the build and CI. They run
+at commit 64ca1c2, where ``make signoff`` rebuilds the ECO level of release
+1.4.
+
 Release 1.5
 -----------
 

@@ -1238,7 +1238,7 @@ Ports
        samples the first status bit on it, so 24 ns from the fall at the pin,
        both through the MISO enable and through the frame-armed flag's clock
        and output
-     - 8.43 ns through the frame-armed flag at the slow corner, 15.32 ns of
+     - 7.85 ns through the frame-armed flag at the slow corner, 15.90 ns of
        slack (run ``release_1_6``)
    * - ``lock`` and ``irq``
      - levels that the host samples asynchronously, so no clock edge times

@@ -64,11 +64,21 @@ release_1_5        sign-off from a      +0.103    0          +0.075   23 edges o
                    clean clone of                                     adjusted capacity by  the
                    96928d4, with the                                  43 tracks, all with   whole
                    whole DRC deck                                     free tracks           deck
+release_1_6        sign-off from a      +0.645    0          +0.086   19 edges over the     0 with   977,639 um2, 53.1% of the L
+                   clean clone of                                     adjusted capacity by  the
+                   818e5c7, with the                                  37 tracks, all with   whole
+                   whole DRC deck                                     free tracks           deck
 =================  ===================  ========  =========  =======  ====================  =======  ===========================
 
 For ``release_1_5`` the first build of revision 2's sources stopped in global
 routing with 634 tracks of overflow at the row T gaps. Its record says how
 the gap mouths' soft blockages cured it, and what was tried before.
+
+``release_1_6`` is the sign-off command's run from a clean clone of commit
+818e5c7 (``make signoff SIGNOFF_ARGS=--record``): setup and hold over every
+mode, corner and port, the global router's overflow after the repairs, and the
+DRC count of the whole deck. Its record lists the six builds that came before
+it, three of which stopped in global routing or at the clock spread check.
 
 For ``first_route`` the WNS is between registers at the slow corner, the TNS
 covers all path groups, and DRC counts the router's violations after detailed

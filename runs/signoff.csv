@@ -3,21 +3,20 @@ galah,bench_g2_full_updates_per_cycle,4.2775
 galah,bench_g2_peak_updates_per_cycle,7.9922
 galah,bench_load_end_ns,63303
 galah,bench_load_start_ns,33303
-galah,bench_peak_pulses_per_cycle,0.998
-galah,cell_area_um2,976552
+galah,bench_peak_pulses_per_cycle,0.9976
+galah,cell_area_um2,977639
 galah,core_area_um2,3.87787e+06
 galah,die_area_um2,7.2765e+06
-galah,excepted_endpoints,1574
-galah,exceptions,44
-galah,hold_slack_ns,0.075128
+galah,excepted_endpoints,1780
+galah,exceptions,41
+galah,hold_slack_ns,0.085643
 galah,max_delays_ns,8
-galah,multicycles,3
 galah,period_ns,8.695
-galah,power_mw,40.194
-galah,setup_slack_ns,0.102519
-galah,synth_cells,41076
-galah,timed_endpoints,64844
-galah,wire_length_um,3.96064e+06
+galah,power_mw,40.2777
+galah,setup_slack_ns,0.64475
+galah,synth_cells,40990
+galah,timed_endpoints,65014
+galah,wire_length_um,3.99454e+06
 galah_eco1,bench_g2_full_updates_per_cycle,4.2775
 galah_eco1,bench_g2_peak_updates_per_cycle,7.9922
 galah_eco1,bench_load_end_ns,63303
