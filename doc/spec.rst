@@ -1506,7 +1506,7 @@ The macro figures follow from the update rates printed by
 that sets the period after a reset in the first pulse of its own grid, where
 the chip counts it as late (section "Resampler and occupancy builder"). That
 is one sync after each reset, and the rates below come from long runs in
-which it is one sync of thousands; the model was not changed to match. At full load the banks retire 4.52
+which it is one sync of thousands. The model was not changed to match. At full load the banks retire 4.52
 updates per cycle, 4.52 x 115 MHz x 78.3 pJ = 40.7 mW, and the pattern macro
 takes 0.558 updates per cycle (words and bin-0 steps), 3.8 mW. At partial load
 the figures are 0.888 and 0.334 updates per cycle, 8.0 and 2.3 mW. At depth 16
