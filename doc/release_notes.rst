@@ -8,7 +8,9 @@ Release 1.6 holds three timing checks to the rules that the documents give and
 is signed off: ``SIGNOFF PASS galah: 29 passed`` with the kit's whole DRC
 deck, and every one of our checks passed on the same layout (run
 ``release_1_6``, commit 818e5c7; record ``runs/release_1_6/record.rst``). The
-``--release`` bars were not run on this build. It is still revision 2 (ID 0x4741_4C02),
+same build then passed the release bars (``signoff run --release``: 30
+passed, the recorded figures matched), a run in which the command leaves the
+extra DRC rules out. It is still revision 2 (ID 0x4741_4C02),
 with one RTL change in the tag receiver. Changes from 1.5 (commit efde549):
 
 - Select to MISO. The fall of ``spi_cs_n`` is a clock at its pad, one

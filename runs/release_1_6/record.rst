@@ -163,6 +163,17 @@ Against release 1.5 the idle ratio rose from 13.5% to 14.0%: the receiver's
 flush synchronizer and its two extra pointer registers clock in every cycle,
 and so does the read side's view of the overflow count.
 
+Release bars
+------------
+
+``signoff run signoff/galah.toml --release`` on the same build
+(``release_verdicts.txt``) gave ``SIGNOFF PASS galah: 30 passed; not
+applicable: frozen, rebuilt, levels, faults``, with ``record`` 20 of 20 items
+passed. In a release of over 10,000 cells the command leaves the kit's extra
+DRC rules out (its note: "the kit's extra rules were not run"), so its DRC
+took 1,250 s. The early run's 'tool:' row in ``tb/pending`` did not stand in
+its way.
+
 Hand-off
 --------
 
@@ -172,8 +183,7 @@ Hand-off
 Not run
 -------
 
-The ``--release`` bars on this build, the kit's stricter antenna deck, power
-at corners other than typical, and a netlist simulation that shows the
+The kit's stricter antenna deck, power at corners other than typical, and a netlist simulation that shows the
 receiver's outputs changing only on core edges (a zero-delay simulation cannot
 show the old hazard; the receiver reset check on the netlist stands in). The
 case of review R2 with beats in the synchronizer stages when a BIST run starts
