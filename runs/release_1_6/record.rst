@@ -171,8 +171,8 @@ Release bars
 applicable: frozen, rebuilt, levels, faults``, with ``record`` 20 of 20 items
 passed. In a release of over 10,000 cells the command leaves the kit's extra
 DRC rules out (its note: "the kit's extra rules were not run"), so its DRC
-took 1,250 s. The early run's 'tool:' row in ``tb/pending`` did not stand in
-its way.
+took 1,250 s. The early run's 'tool:' row in ``tb/pending`` did not count
+against it.
 
 Hand-off
 --------
