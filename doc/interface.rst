@@ -742,17 +742,17 @@ Lossless rate and drop bias
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A bank never drops while the words that hold its channel leave the occupancy
-builder at least 8 x G2_DEPTH + 7 core cycles apart. While syncs arrive, a
-word leaves at most one sync interval after its pulse, so hits of one channel
-at least 71 cycles plus one sync interval apart never drop. At the chosen
-depth of 8, a 76 MHz laser and P = 4 that is 71 x 8.695 ns + 4 x 13.16 ns =
-617 ns + 53 ns = 670 ns, one hit in 46.9 + 4 = 50.9 pulses (1,492 kHz).
-Random hits come closer than that now and then,
-and for them the reference model gives a much lower rate. Under overload the
-scanner works in ascending lag, so the longest lags are lost first, and g2 at
-long lags reads low by the dropped fraction of its lag band. RETIRED and
-DROPPED show the overall loss, and the host can correct each band by the
-model's fractions.
+builder at least 8 x G2_DEPTH + 7 core cycles apart. While syncs arrive, a word
+leaves at most one sync interval after its pulse, plus any time that the tag
+completing it waits in the converter, so hits of one channel at least 71 cycles
+plus one sync interval apart never drop while no tags queue in the converter.
+At the chosen depth of 8, a 76 MHz laser and P = 4 that is 71 x 8.695 ns + 4 x
+13.16 ns = 617 ns + 53 ns = 670 ns, one hit in 46.9 + 4 = 50.9 pulses (1,492
+kHz). Random hits come closer than that now and then, and for them the
+reference model gives a much lower rate. Under overload the scanner works in
+ascending lag, so the longest lags are lost first, and g2 at long lags reads
+low by the dropped fraction of its lag band. RETIRED and DROPPED show the
+overall loss, and the host can correct each band by the model's fractions.
 
 The figures below were printed by ``python3 -m model --depth 8`` (seed 1,
 76 MHz laser, P = 4, every channel hit independently on each pulse).

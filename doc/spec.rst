@@ -1446,16 +1446,17 @@ Throughput, drain time and lossless rate
   goal of 7.9. This holds at any depth, because each job is longer than the
   time between words.
 - Lossless rate. A job holds at most 8 x G2_DEPTH + 7 updates and a scanner
-  retires one per cycle from the cycle after its load. A job is loaded when
-  its word leaves the occupancy builder, and a word leaves only when a tag of
-  a later pulse is placed. A bank therefore never drops while the words that
-  hold its channel leave the builder at least 8 x G2_DEPTH + 7 cycles apart.
-  While syncs arrive, a word leaves at most one sync interval after its pulse,
-  so hits of one channel at least 8 x G2_DEPTH + 7 cycles plus one sync
-  interval apart never drop. At depth 8 with a 76 MHz laser (13.16 ns) and
-  P = 4 that is 71 x 8.695 ns + 4 x 13.16 ns = 617 ns + 53 ns = 670 ns, or
-  one hit per 46.9 + 4 = 50.9 pulses (1,492 kHz). At P = 64 the sync interval
-  is 842 ns and the bound 1.46 us (110.9 pulses, 685 kHz). The rate
+  retires one per cycle from the cycle after its load. A job is loaded when its
+  word leaves the occupancy builder, and a word leaves only when a tag of a
+  later pulse is placed. A bank therefore never drops while the words that hold
+  its channel leave the builder at least 8 x G2_DEPTH + 7 cycles apart. While
+  syncs arrive, a word leaves at most one sync interval after its pulse, plus
+  any time that the tag completing it waits in the converter, so hits of one
+  channel at least 8 x G2_DEPTH + 7 cycles plus one sync interval apart never
+  drop while no tags queue in the converter. At depth 8 with a 76 MHz laser
+  (13.16 ns) and P = 4 that is 71 x 8.695 ns + 4 x 13.16 ns = 617 ns + 53 ns =
+  670 ns, or one hit per 46.9 + 4 = 50.9 pulses (1,492 kHz). At P = 64 the sync
+  interval is 842 ns and the bound 1.46 us (110.9 pulses, 685 kHz). The rate
   for random hits comes from the reference model and is quoted in *Galah-COR
   ports and registers*, section "Lossless rate and drop bias".
 - Drain time. After STOP the drain takes at most the time to close intake, plus
@@ -1506,8 +1507,8 @@ The macro figures follow from the update rates printed by
 that sets the period after a reset in the first pulse of its own grid, where
 the chip counts it as late (section "Resampler and occupancy builder"). That
 is one sync after each reset, and the rates below come from long runs in
-which it is one sync of thousands. The model was not changed to match. At full load the banks retire 4.52
-updates per cycle, 4.52 x 115 MHz x 78.3 pJ = 40.7 mW, and the pattern macro
+which it is one sync of thousands. At full load the banks retire 4.52 updates
+per cycle, 4.52 x 115 MHz x 78.3 pJ = 40.7 mW, and the pattern macro
 takes 0.558 updates per cycle (words and bin-0 steps), 3.8 mW. At partial load
 the figures are 0.888 and 0.334 updates per cycle, 8.0 and 2.3 mW. At depth 16
 the banks would retire 6.41 updates per cycle and take 57.7 mW. The cell
