@@ -5,10 +5,12 @@
 # the layer that reaches its band without crossing the other one, and crosses
 # the ring on the layer that runs across the ring lines of that edge.
 #
-# A feed is up to 40 um wide, drawn as straps of at most 15 um with 3 um
+# A feed is up to 40 um wide, drawn as straps of at most 15 um with 5 um
 # between them. The kit asks for slits in any top-metal shape over 30 um wide,
 # and a strap that is widened to meet a grid strap of its own net must stay
-# under that too.
+# under that too. The gaps, and the feed's distance from the other net's
+# shapes, are 5 um for the kit's rule TM2.bR (5 um beside a TopMetal2 line
+# wider than 5 um over a run of more than 50 um).
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set core [$block getCoreArea]
@@ -17,7 +19,7 @@ set metal_across [$tech findLayer TopMetal2]
 set cut [$tech findVia TopVia2EWNS]
 set feed_half [ord::microns_to_dbu 20]
 set strap_max [ord::microns_to_dbu 15.0]
-set strap_gap [ord::microns_to_dbu 3.0]
+set strap_gap [ord::microns_to_dbu 5.0]
 set via_pitch [ord::microns_to_dbu 2.0]
 set via_inset [ord::microns_to_dbu 1.5]
 
@@ -71,7 +73,7 @@ proc fill_cuts {swire cut box} {
 # The widest stretch of [low, high] along the edge that no shape of the other
 # net crosses, for pieces given as {layer across_a across_b}.
 proc clear_span {low high horizontal pieces others} {
-  set margin [ord::microns_to_dbu 3.0]
+  set margin [ord::microns_to_dbu 5.0]
   set spacing [ord::microns_to_dbu 2.0]
   set blocked {}
   foreach shape $others {
@@ -238,9 +240,9 @@ foreach inst [$block getInsts] {
     utl::error FLW 612 "No room for the feed of [$inst getName] beside the [$net getName] grid"
   }
 
-  # A leg that stops short of a shape of its own net, closer than the layer's
-  # spacing, would leave a notch: it is taken on to meet that shape.
-  set leg_spacing [ord::microns_to_dbu 2.0]
+  # A leg that stops short of a shape of its own net, closer than the wide
+  # line spacing, would leave a notch: it is taken on to meet that shape.
+  set leg_spacing [ord::microns_to_dbu 5.0]
   set leg_a [expr {min($gap_start, $line_far)}]
   set leg_b [expr {max($gap_start, $line_far)}]
   foreach shape [dict get $supply_boxes [$net getName]] {
