@@ -33,9 +33,9 @@ CHECKS_LIBERTY_fast := $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
   $(CHECKS_PLATFORM)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $(foreach name,$(CHECKS_SRAM_NAMES),$(CHECKS_SRAM)/lib/$(name)_fast_1p32V_m55C.lib)
 
-.PHONY: checks gating-fraction utilization clock-skew timing-report signoff-timing power-ratios power-breakdown ir-maps feed-current checks-cases receiver-resets
+.PHONY: checks tm2-spacing gating-fraction utilization clock-skew timing-report signoff-timing power-ratios power-breakdown ir-maps feed-current checks-cases receiver-resets
 
-checks: gating-fraction utilization clock-skew power-ratios ir-maps feed-current test-mode-power check-routed-layers check-spares receiver-resets
+checks: gating-fraction utilization clock-skew power-ratios ir-maps feed-current test-mode-power check-routed-layers check-spares receiver-resets tm2-spacing
 
 # The routed-layer and spare-cell checks read the final layout of the same
 # results folder.
@@ -211,6 +211,20 @@ feed-current: $(POWER_DIR)/load_full/report.json
 	@python3 scripts/feed_current.py --ir $(POWER_DIR)/load_full/ir --def $(CHECKS_DEF) \
 	  --floorplan-log $(FEED_FLOORPLAN_LOG) --lef $(CHECKS_PLATFORM)/lef/sg13g2_tech.lef
 
+# TOPMETAL2 WIDE-LINE SPACING
+# The kit's rule TM2.bR asks for 5 um beside a TopMetal2 line wider than 5 um
+# over a parallel run of more than 50 um. The kit's deck reports no marker for
+# it even where the rule is broken, so our own deck checks the final GDS.
+TM2_DIR := $(CHECKS_DIR)/tm2_spacing
+TM2_GDS ?= $(CHECKS_RESULTS)/6_final.gds
+tm2_spacing = rm -f $(3); klayout -b -r scripts/tm2_spacing.drc -rd input=$(abspath $(1)) -rd top_cell=$(2) \
+  -rd report=$(abspath $(3)) > $(3).log 2>&1; python3 scripts/drc_markers.py $(3) --name tm2-spacing
+
+tm2-spacing:
+	@mkdir -p $(TM2_DIR)
+	@test -f $(TM2_GDS) || { echo "FAIL tm2-spacing: no $(TM2_GDS)"; exit 1; }
+	@$(call tm2_spacing,$(TM2_GDS),galah_chip,$(TM2_DIR)/tm2.lyrdb)
+
 # BAD INPUTS
 # Each case must give its check the listed outcome with the listed text in a
 # verdict line, so that a case failing for another reason counts as a miss.
@@ -262,7 +276,9 @@ checks-cases:
 	        output=$$(TEST_POWER_STEP=verdict TEST_POWER_FULL_LOAD=$(CHECKS_CASES)/power/on_target/load_full.json \
 	        CHECKS_LIMITS=signoff/galah.limits.toml TEST_POWER_RESULTS="shift $$case/shift.txt bist $$case/bist.txt" \
 	        tclsh scripts/test_mode_power.tcl 2>&1);; \
-	      *) output="no such check $$check"; false;; \
+	      tm2) mkdir -p $(CHECKS_DIR)/cases/tm2; $(PYTHON_EXE) $(CHECKS_CASES)/tm2/layouts.py $(CHECKS_DIR)/cases/tm2 \
+        && output=$$($(call tm2_spacing,$(CHECKS_DIR)/cases/tm2/$$input.gds,case,$(CHECKS_DIR)/cases/tm2/$$input.lyrdb) 2>&1);; \
+      *) output="no such check $$check"; false;; \
 	    esac; \
 	    status=$$?; \
 	    if [ $$outcome = fail ]; then word=FAIL; want=1; else word=PASS; want=0; fi; \
