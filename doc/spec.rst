@@ -979,13 +979,19 @@ The grid has:
 
 - Metal1 rails (0.44 um) along the cell rows,
 - TopMetal1 (vertical) and TopMetal2 (horizontal) straps over the whole L,
-  6 um wide with one VDD and one VSS strap on every 75.6 um,
-- a 10 um ring on both top layers, 4 um off the core, fed by the ten core
-  supply pads, which turns in around the reserved corner so that it follows
-  the L,
+  6 um wide with one VDD and one VSS strap on every 75.6 um, the two straps
+  of a pair 3 um apart on TopMetal1 and 5 um apart on TopMetal2,
+- a 10 um ring on both top layers, 4 um off the core, with its lines 3 um
+  apart on TopMetal1 and 5 um apart on TopMetal2, fed by the ten core supply
+  pads, which turns in around the reserved corner so that it follows the L,
 - Metal5 straps over the macros, 2 um on a 40 um pitch, that join the macros'
   Metal4 supply stripes to the TopMetal1 straps and leave Metal5 tracks for
   routes across the macro rows.
+
+Every TopMetal2 line of the grid is wider than 5 um, and the kit's rule TM2.bR
+asks for 5 um beside such a line where a neighbour runs along it for more than
+50 um. That sets the TopMetal2 gaps of the pairs, the ring and the pad feeds.
+TopMetal1 has no such rule and keeps 3 um.
 
 No core supply pad stands on the west edge. The west end of the top band is
 fed from the north pads in the west half, through the mesh and the ring.
@@ -1004,15 +1010,13 @@ arrays (0.9 um cuts on a 2 um pitch) where it changes layer and where it
 lands on its ring line.
 
 The kit asks for slits in any TopMetal1 or TopMetal2 shape wider than
-30 um. A feed is therefore drawn as parallel straps of at most 15 um, 3 um
-apart, within a span of up to 40 um that is narrowed where the other net's
-grid comes near. A strap that is widened by up to 2 um to meet a grid strap of
-its own net (6 um, or 10 um for the ring) still stays under 30 um. The ring
-lines (10 um), the pair that closes the L at the reserved corner (10 um) and
-the mesh straps (6 um) are all narrower than the slit width, and where they
-meet they cross on different layers. Releases 1.3 and 1.4 drew each feed as
-one shape, 40 um wide except at the two north VSS pads (25.8 and 19.8 um),
-and the eight 40 um feeds broke the slit rule.
+30 um. A feed is therefore drawn as parallel straps of at most 15 um, 5 um
+apart, within a span of up to 40 um that keeps 5 um from the other net's grid.
+A strap that is widened by up to 5 um to meet a grid strap of its own net (6
+um, or 10 um for the ring) still stays under 30 um. The ring lines (10 um),
+the pair that closes the L at the reserved corner (10 um) and the mesh straps
+(6 um) are all narrower than the slit width, and where they meet they cross on
+different layers.
 
 The feeds as drawn by ``flow/pad_feeds.tcl`` (log of the floorplan stage):
 
@@ -1030,62 +1034,62 @@ The feeds as drawn by ``flow/pad_feeds.tcl`` (log of the floorplan stage):
      - VDD
      - north
      - 3
-     - 11.33
-     - 135
+     - 10.73
+     - 96
    * - ``u_pad_vdd_1``
      - VDD
      - north
      - 3
-     - 11.33
-     - 127
+     - 10.00
+     - 92
    * - ``u_pad_vdd_2``
      - VDD
      - east
      - 3
-     - 11.33
+     - 10.00
      - 24
    * - ``u_pad_vdd_3``
      - VDD
      - east
      - 3
-     - 11.33
-     - 16
+     - 10.00
+     - 12
    * - ``u_pad_vdd_4``
      - VDD
      - south
      - 3
-     - 11.33
-     - 127
+     - 10.00
+     - 88
    * - ``u_pad_vss_0``
      - VSS
      - north
      - 2
-     - 11.40
-     - 28
+     - 9.40
+     - 24
    * - ``u_pad_vss_1``
      - VSS
      - north
      - 2
-     - 8.40
-     - 24
+     - 6.40
+     - 16
    * - ``u_pad_vss_2``
      - VSS
      - east
      - 3
-     - 11.56
-     - 84
+     - 10.22
+     - 72
    * - ``u_pad_vss_3``
      - VSS
      - east
      - 3
-     - 11.33
-     - 92
+     - 10.82
+     - 72
    * - ``u_pad_vss_4``
      - VSS
      - south
      - 3
-     - 11.33
-     - 60
+     - 10.00
+     - 48
 
 The technology LEF allows 15 mA per um of TopMetal1 width and 16 mA per um
 of TopMetal2, and 10 mA per um2 of TopVia2 and 1.4 mA per um2 of TopVia1,
@@ -1093,9 +1097,9 @@ which is 8.1 mA for one 0.9 um TopVia2 cut and 0.25 mA for one 0.42 um
 TopVia1 cut. Full load took 40.3 mW at the typical corner on release 1.4 (run
 ``release_1_4``), so 1.25 times full load is 50.3 mW, or 41.9 mA on each
 rail. Even if one pad
-carried its whole rail, the narrowest feed (``u_pad_vss_1``, 16.8 um of
-TopMetal1) carries 252 mA and the feed with the fewest cuts
-(``u_pad_vdd_3``, 16 cuts) 130 mA, so every feed has a margin of three or
+carried its whole rail, the narrowest feed (``u_pad_vss_1``, 12.8 um of
+TopMetal1) carries 192 mA and the feed with the fewest cuts
+(``u_pad_vdd_3``, 12 cuts) 97 mA, so every feed has a margin of two or
 more. The feeds use no TopVia1. TopVia1 joins the TopMetal1 straps to the
 Metal5 straps over the macros and to the via stacks down to the rails. One
 macro draws about 1.7 mA at 1.25 times full load (est.), which needs at
