@@ -240,11 +240,11 @@ foreach inst [$block getInsts] {
     utl::error FLW 612 "No room for the feed of [$inst getName] beside the [$net getName] grid"
   }
 
-  # A leg that stops short of a shape of its own net, closer than the wide
-  # line spacing, would leave a notch: it is taken on to meet that shape.
-  set leg_spacing [ord::microns_to_dbu 5.0]
+  # Shapes of the feed's own net that its leg crosses or runs beside, as
+  # {along_low along_high}
   set leg_a [expr {min($gap_start, $line_far)}]
   set leg_b [expr {max($gap_start, $line_far)}]
+  set own_pieces {}
   foreach shape [dict get $supply_boxes [$net getName]] {
     lassign $shape layer x0 y0 x1 y1
     if {$layer ne $leg_layer} {
@@ -258,6 +258,14 @@ foreach inst [$block getInsts] {
     if {$across1 <= $leg_a || $across0 >= $leg_b} {
       continue
     }
+    lappend own_pieces [list $along0 $along1]
+  }
+
+  # A leg that stops short of a shape of its own net, closer than the wide
+  # line spacing, would leave a notch: it is taken on to meet that shape.
+  set leg_spacing [ord::microns_to_dbu 5.0]
+  foreach piece $own_pieces {
+    lassign $piece along0 along1
     if {$along0 > $high && $along0 - $high < $leg_spacing} {
       set high $along0
     } elseif {$along1 < $low && $low - $along1 < $leg_spacing} {
@@ -265,26 +273,41 @@ foreach inst [$block getInsts] {
     }
   }
 
-  # Parallel straps keep every top-metal shape under the kit's slit width
+  # Parallel straps keep every top-metal shape under the kit's slit width.
+  # A strap's leg is widened in the same way where a grid strap of its own
+  # net stands in the feed, inside a gap or beside a strap.
   set count [expr {int(ceil(double($high - $low + $strap_gap) / ($strap_max + $strap_gap)))}]
   set strap_width [expr {(($high - $low - ($count - 1) * $strap_gap) / $count) / 10 * 10}]
   set swire [odb::dbSWire_create $net ROUTED]
+  set widened 0
   for {set strap 0} {$strap < $count} {incr strap} {
     set strap_low [expr {$low + $strap * ($strap_width + $strap_gap)}]
     set strap_high [expr {$strap == $count - 1 ? $high : $strap_low + $strap_width}]
+    set leg_low $strap_low
+    set leg_high $strap_high
+    foreach piece $own_pieces {
+      lassign $piece along0 along1
+      if {$along0 > $leg_high && $along0 - $leg_high < $leg_spacing} {
+        set leg_high $along0
+        incr widened
+      } elseif {$along1 < $leg_low && $leg_low - $along1 < $leg_spacing} {
+        set leg_low $along1
+        incr widened
+      }
+    }
     if {$pad_layer eq $leg_layer} {
-      add_box $swire $leg_layer [{*}$to_box $horizontal_edge $strap_low $strap_high $band_start $line_far]
+      add_box $swire $leg_layer [{*}$to_box $horizontal_edge $leg_low $leg_high $band_start $line_far]
     } else {
       add_box $swire $pad_layer [{*}$to_box $horizontal_edge $strap_low $strap_high $band_start $gap_end]
-      add_box $swire $leg_layer [{*}$to_box $horizontal_edge $strap_low $strap_high $gap_start $line_far]
+      add_box $swire $leg_layer [{*}$to_box $horizontal_edge $leg_low $leg_high $gap_start $line_far]
       fill_cuts $swire $cut [{*}$to_box $horizontal_edge $strap_low $strap_high $gap_start $gap_end]
     }
     fill_cuts $swire $cut [{*}$to_box $horizontal_edge $strap_low $strap_high $line_near $line_far]
   }
   set cuts [expr {[llength [$swire getWires]] - $count * ($pad_layer eq $leg_layer ? 1 : 2)}]
-  puts [format "Pad feed %s %s %s: %d straps of %.2f um, %.2f um apart, %d TopVia2 cuts" \
+  puts [format "Pad feed %s %s %s: %d straps of %.2f um, %.2f um apart, %d TopVia2 cuts, %d widened to the grid" \
     [$inst getName] [$net getName] $side $count [ord::dbu_to_microns $strap_width] \
-    [ord::dbu_to_microns $strap_gap] $cuts]
+    [ord::dbu_to_microns $strap_gap] $cuts $widened]
   incr fed
 }
 puts "Pad feeds: $fed supply pads strapped to the core ring"
