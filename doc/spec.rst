@@ -1104,10 +1104,10 @@ more. The feeds use no TopVia1. TopVia1 joins the TopMetal1 straps to the
 Metal5 straps over the macros and to the via stacks down to the rails. One
 macro draws about 1.7 mA at 1.25 times full load (est.), which needs at
 least seven TopVia1 cuts, and it is joined at every crossing of its Metal5
-straps with a TopMetal1 strap. On release 1.5 the busiest pad,
-``u_pad_vss_0``, carries 13.1 mA at 1.25 times full load by the sign-off
-command's drop analysis, 0.57 mA per um of its feed, and the least margin is
-7.9 at ``u_pad_vdd_3`` (``make feed-current``, run ``release_1_5``).
+straps with a TopMetal1 strap. On release 1.7 the busiest pad,
+``u_pad_vss_0``, carries 12.8 mA at 1.25 times full load by the sign-off
+command's drop analysis, 0.68 mA per um of its feed, and the least margin is
+5.6 at ``u_pad_vdd_3`` (``make feed-current``, run ``release_1_7``).
 
 Each chip port has one pin, its bond pad on TopMetal2, which meets the I/O
 cell's pad pin edge to edge. ``make check-routed-layers`` holds the final
