@@ -68,11 +68,26 @@ release_1_6        sign-off from a      +0.645    0          +0.086   19 edges o
                    clean clone of                                     adjusted capacity by  the
                    818e5c7, with the                                  37 tracks, all with   whole
                    whole DRC deck                                     free tracks           deck
+tm2_spacing        GDS of 3e074d1       see       see        see      not read              24       976,209 um2, 53.0% of the L
+                   rebuilt, and build   record    record     record                         TM2.bR,  (build 1)
+                   1 signed off                                                             then 1
+                                                                                            TM1.b
+release_1_7        sign-off from a      +0.518    0          +0.096   19 edges over the     0 with   976,436 um2, 53.1% of the L
+                   clean clone of                                     adjusted capacity by  the
+                   6e347df, with the                                  37 tracks, all with   whole
+                   whole DRC deck                                     free tracks           deck
 =================  ===================  ========  =========  =======  ====================  =======  ===========================
 
 For ``release_1_5`` the first build of revision 2's sources stopped in global
 routing with 634 tracks of overflow at the row T gaps. Its record says how
 the gap mouths' soft blockages cured it, and what was tried before.
+
+``release_1_7`` is the sign-off command's run from a clean clone of commit
+6e347df (``make signoff SIGNOFF_ARGS=--record``), on the grid that keeps
+5 um between TopMetal2 lines for the kit's rule TM2.bR. ``tm2_spacing`` says
+how release 1.6's grid broke that rule in 24 places, which neither the
+sign-off command nor the kit's runner showed, and how the first build of the
+fix left one TM1.b notch at a pad feed.
 
 ``release_1_6`` is the sign-off command's run from a clean clone of commit
 818e5c7 (``make signoff SIGNOFF_ARGS=--record``): setup and hold over every
