@@ -1,6 +1,37 @@
 Galah-COR release notes
 =======================
 
+Release 1.7
+-----------
+
+Release 1.7 keeps every TopMetal2 line of the grid and the pad feeds 5 um
+from its neighbours, as the kit's rule TM2.bR asks beside lines wider than
+5 um over a run of more than 50 um. It is signed off: ``SIGNOFF PASS galah:
+29 passed`` with the kit's whole DRC deck, and every one of our checks passed
+on the same layout (run ``release_1_7``, commit 6e347df; record
+``runs/release_1_7/record.rst``). The same build then passed the release bars
+(``signoff run --release``: 30 passed, the recorded figures matched), a run in
+which the command leaves the extra DRC rules out. It is still revision 2 (ID
+0x4741_4C02) with no RTL or constraint change. Changes from 1.6 (commit
+3e074d1):
+
+- Grid. The TopMetal2 ring lines, mesh pairs and the pair that closes the L
+  at the reserved corner stand 5 um apart instead of 3 um. TopMetal1 keeps
+  3 um. Release 1.6's grid broke TM2.bR in 24 places, all on the ring and mesh
+  (record ``runs/tm2_spacing/record.rst``).
+- Pad feeds. The straps stand 5 um apart and 5 um from the other net's grid,
+  and a strap that ends less than 5 um short of a grid strap of its own net is
+  widened to meet it. The feeds are narrower, and the least margin of the
+  feed current at 1.25 times full load fell from 7.6 to 5.6.
+- Checks. ``make tm2-spacing`` holds the final GDS to TM2.bR with our own deck
+  and runs in ``make signoff``, since neither the sign-off command's DRC nor
+  the kit's runner shows a marker for that rule.
+
+The targets and results of release 1.7 are in the README.
+
+Release 1.7 is built by ``make gds`` from its commit, and ``make signoff``
+rebuilds and judges it.
+
 Release 1.6
 -----------
 
@@ -38,7 +69,7 @@ with one RTL change in the tag receiver. Changes from 1.5 (commit efde549):
   rules that were left open in *Galah-COR ports and registers* and the
   specification.
 
-The targets and results of release 1.6 are in the README.
+The results of release 1.6 are in its record, ``runs/release_1_6/record.rst``.
 
 Release 1.6 is built by ``make gds`` from its commit, and ``make signoff``
 rebuilds and judges it. The procedures of release 1.4's functional ECO
@@ -73,7 +104,7 @@ which the command leaves the extra DRC rules out. Changes from 1.4 (commit
 - New checks: power and drop in the test modes, the current of each supply
   feed, the placed netlist read as Verilog, and the spare cells.
 
-The targets and results of release 1.5 are in the README.
+The results of release 1.5 are in its record, ``runs/release_1_5/record.rst``.
 
 Release 1.5 is built by ``make gds`` from its commit, and ``make signoff``
 rebuilds and judges it.
